@@ -1,0 +1,146 @@
+"""Self checks of the reference model."""
+
+import random
+import sys
+import traceback
+
+import staircase as sc
+
+
+def clean_blocks(count, seed):
+    encoder = sc.Encoder(random.Random(seed))
+    return [encoder.next_block() for _ in range(count)]
+
+
+def stream_of(block, beats=sc.PERIOD):
+    return [(1, int(beat == 0), data) for beat, data in enumerate(sc.block_beats(block)[:beats])]
+
+
+def idle(cycles):
+    return [sc.IDLE] * cycles
+
+
+def simulate(stream):
+    model = sc.StaircaseModel()
+    outputs = sc.run(stream, len(stream) + sc.LATENCY + sc.PERIOD, model)
+    return model, outputs
+
+
+def start_times(outputs):
+    return [time for time, (_, start, _) in enumerate(outputs) if start]
+
+
+def valid_count(outputs):
+    return sum(valid for valid, _, _ in outputs)
+
+
+# CHECKS
+
+def check_encoder():
+    blocks = [sc.zero_block()] + clean_blocks(3, 1)
+    for older, newer in zip(blocks, blocks[1:]):
+        for index in range(sc.SIZE):
+            assert sc.syndromes(sc.codeword(older, newer, index)) == 0, "nonzero syndromes in codeword %d" % index
+
+
+def check_decode_exact():
+    mismatches = sc.self_test(trials=150, seed=2)
+    assert not mismatches, "%d mismatches, first: %s" % (len(mismatches), mismatches[0])
+
+
+def check_beyond_capability():
+    generator = random.Random(3)
+    outcomes = {sc.FAILED: 0, sc.APPLIED: 0}
+    for count in [5] * 400 + [20] * 100:
+        received = bytearray(sc.LENGTH)
+        for position in generator.sample(range(sc.LENGTH), count):
+            received[position] = generator.randrange(1, 256)
+        status, corrections = sc.decode(sc.syndromes(received))
+        assert status in outcomes, "unexpected status %s" % status
+        positions = [position for position, _ in corrections]
+        assert len(positions) <= sc.CAPABILITY and len(set(positions)) == len(positions)
+        assert all(0 <= position < sc.LENGTH for position in positions)
+        outcomes[status] += 1
+    assert outcomes[sc.FAILED] > 0
+
+
+def check_period_loop():
+    blocks = clean_blocks(8, 4)
+    generator = random.Random(5)
+    stream = []
+    errors = 0
+    for number, block in enumerate(blocks):
+        received = sc.copy_block(block)
+        if number:
+            for column in generator.sample(range(sc.SIZE), 4):
+                received[number * 7][column] ^= generator.randrange(1, 256)
+        for _ in range(6):
+            received[generator.randrange(sc.SIZE)][generator.randrange(sc.SIZE)] ^= 0x5A
+        errors += sum(sent != got for clean_row, row in zip(block, received) for sent, got in zip(clean_row, row))
+        stream += stream_of(received)
+
+    model, outputs = simulate(stream)
+    expected = [beat for block in blocks for beat in sc.block_beats(block)]
+    leaving = [data for valid, _, data in outputs if valid]
+    assert start_times(outputs) == [sc.LATENCY + sc.PERIOD * number for number in range(8)]
+    assert leaving == expected, "output differs from the encoded blocks"
+    assert model.counters["symbols"] == errors
+    assert max(model.period_reads) == 4 * sc.SIZE
+
+
+def check_alignment():
+    blocks = clean_blocks(8, 6)
+
+    # idle period between blocks
+    model, outputs = simulate(stream_of(blocks[0]) + idle(sc.PERIOD) + stream_of(blocks[1]))
+    assert start_times(outputs) == [sc.LATENCY, sc.LATENCY + 2 * sc.PERIOD]
+    assert model.counters["decoded"] == 0 and model.counters["align_lost"] == 0
+
+    # in_start off the grid starts a new grid at once
+    stream = stream_of(blocks[0]) + stream_of(blocks[1]) + idle(1) + stream_of(blocks[2])
+    model, outputs = simulate(stream)
+    assert model.counters["align_lost"] == 1 and model.counters["blocks"] == 3
+    assert start_times(outputs) == [2 * sc.PERIOD + 1 + sc.LATENCY]
+
+    # in_valid falling inside a block, then in_valid alone while no grid
+    stream = stream_of(blocks[0]) + stream_of(blocks[1], beats=300) + idle(20)
+    stream += [(1, 0, 7)] * 5 + [(0, 1, 0)] + idle(10) + stream_of(blocks[2])
+    model, outputs = simulate(stream)
+    assert model.counters["align_lost"] == 1 and model.counters["blocks"] == 2
+    assert start_times(outputs) == [len(stream) - sc.PERIOD + sc.LATENCY]
+
+    # in_valid high inside an idle period
+    stream = stream_of(blocks[0]) + idle(40) + [(1, 0, 1)] + idle(sc.PERIOD) + stream_of(blocks[1])
+    model, outputs = simulate(stream)
+    assert model.counters["align_lost"] == 1
+    assert start_times(outputs) == [len(stream) - sc.PERIOD + sc.LATENCY]
+
+    # a loss cuts the leaving block at the grid cycle of the loss
+    stream = [cycle for block in blocks[:6] for cycle in stream_of(block)] + idle(10) + stream_of(blocks[6])
+    model, outputs = simulate(stream)
+    cut = 6 * sc.PERIOD + 10 + sc.OUTPUT_DELAY
+    assert start_times(outputs) == [sc.LATENCY, sc.LATENCY + sc.PERIOD, cut + 5 * sc.PERIOD]
+    assert outputs[cut - 1][0] == 1 and outputs[cut][0] == 0
+    assert valid_count(outputs) == sc.PERIOD + 10 + sc.PERIOD
+    assert all(data == 0 for valid, _, data in outputs if not valid)
+
+
+CHECKS = (check_encoder, check_decode_exact, check_beyond_capability, check_period_loop, check_alignment)
+
+
+def main():
+    failed = 0
+    for check in CHECKS:
+        try:
+            check()
+        except Exception:
+            failed += 1
+            print("FAIL %s" % check.__name__)
+            traceback.print_exc(limit=2)
+        else:
+            print("PASS %s" % check.__name__)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
