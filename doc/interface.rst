@@ -140,8 +140,13 @@ Anything else is a loss of alignment:
 * ``in_valid`` low in grid cycles 1 to 575 of a block;
 * ``in_valid`` high in any cycle of an idle period.
 
-On a loss of alignment the decoder discards every block that it holds (none of
-them leaves with ``out_valid`` high), counts the loss and sets the status bit.
+``in_start`` counts only together with ``in_valid``; on its own it is
+ignored.
+
+On a loss of alignment the decoder discards every block that it holds, counts
+the loss and sets the status bit. A block that is leaving at that moment is
+cut: ``out_valid`` falls D0 cycles after the cycle of the loss at the ingest
+port, and none of the other blocks held leaves with ``out_valid`` high.
 If the loss was an ``in_start``, that cycle is grid cycle 0 of a new grid and
 its block is received normally. Otherwise the decoder waits for the next
 ``in_start`` with ``in_valid``.
