@@ -29,6 +29,7 @@ class Case:
         self.clean_beats = {}
         self.errors = 0
         self.notes = []
+        self.burst = None                 # (period, pass, partition, write-backs)
 
     def idle(self, cycles):
         self.stream.extend([sc.IDLE] * cycles)
@@ -57,11 +58,15 @@ class Case:
         self.notes.append(text)
 
 
-def row_pattern_syndromes(pattern):
+def pattern_syndromes(pattern):
     packed = 0
-    for column, value in pattern:
-        packed ^= sc.SYNDROME_TABLES[sc.SIZE + column][value]
+    for position, value in pattern:
+        packed ^= sc.SYNDROME_TABLES[position][value]
     return packed
+
+
+def row_pattern_syndromes(pattern):
+    return pattern_syndromes((sc.SIZE + column, value) for column, value in pattern)
 
 
 def search_row_pattern(generator, count, wanted_status):
@@ -71,6 +76,14 @@ def search_row_pattern(generator, count, wanted_status):
         status, corrections = sc.decode(row_pattern_syndromes(pattern))
         if status == wanted_status:
             return pattern, corrections
+
+
+def search_values(generator, positions, fixed=(), wanted_status=sc.FAILED):
+    """Random error values at the positions for which the codeword, with the fixed errors, decodes as wanted."""
+    while True:
+        pattern = [(position, generator.randrange(1, 256)) for position in positions]
+        if sc.decode(pattern_syndromes(list(fixed) + pattern))[0] == wanted_status:
+            return [value for _, value in pattern]
 
 
 def describe_position(pair_first, index, position):
@@ -190,7 +203,65 @@ def build_short():
     return case
 
 
-BUILDERS = (build_workload, build_errors, build_align, build_short)
+def build_overload():
+    case = Case("overload", 15)
+    clean_blocks = [case.encoder.next_block() for _ in range(12)]
+    received = [sc.copy_block(block) for block in clean_blocks]
+    burst = 4
+    rows = list(range(0, sc.SIZE, sc.PARTITIONS))
+    columns = list(range(36))
+    links = sorted(case.random.sample(range(sc.SIZE), len(columns) // 4))
+    releases = case.random.sample(range(sc.SIZE), len(links))
+    order = case.random.sample(columns, len(columns))
+    link_of = {column: links[place // 4] for place, column in enumerate(order)}
+    rows_of = {column: [rows[(4 * column + step) % len(rows)] for step in range(4)] for column in columns}
+
+    def error(block, row, column):
+        return received[block][row][column] ^ clean_blocks[block][row][column]
+
+    # burst rows of partition 0
+    for row in rows:
+        chosen = [column for column in columns if row in rows_of[column]]
+        values = search_values(case.random, [sc.SIZE + column for column in chosen])
+        for column, value in zip(chosen, values):
+            case.flip(received[burst], row, column, value)
+    case.note("block %d rows %s (partition 0): %d errors each in columns %d-%d, rejected by the row decode"
+              % (burst, " ".join(str(row) for row in rows), len(columns) * 4 // len(rows),
+                 columns[0], columns[-1]))
+
+    # fifth error in the next block
+    for column in columns:
+        fixed = [(row, error(burst, row, column)) for row in rows_of[column]]
+        value, = search_values(case.random, [sc.SIZE + link_of[column]], fixed)
+        case.flip(received[burst + 1], column, link_of[column], value)
+    case.note("codewords %d-%d of pair (%d, %d): 4 errors in block %d and 1 in block %d each, rejected by pass 1"
+              " of period %d, pass 3 of period %d and pass 2 of period %d, corrected in pass 4 of period %d"
+              % (columns[0], columns[-1], burst, burst + 1, burst, burst + 1,
+                 burst + 1, burst + 3, burst + 4, burst + 4))
+
+    # fifth error of the link codewords
+    for link, release in zip(links, releases):
+        fixed = [(column, error(burst + 1, column, link)) for column in columns if link_of[column] == link]
+        value, = search_values(case.random, [sc.SIZE + release], fixed)
+        case.flip(received[burst + 2], link, release, value)
+    case.note("codewords %s of pair (%d, %d): 4 errors in block %d and 1 in block %d each, rejected by pass 1"
+              " of period %d, corrected in pass 3 of period %d"
+              % (" ".join(str(link) for link in links), burst + 1, burst + 2, burst + 1, burst + 2,
+                 burst + 2, burst + 4))
+    case.note("codewords %s of pair (%d, %d): 1 error each, corrected in pass 1 of period %d"
+              % (" ".join(str(release) for release in sorted(releases)), burst + 2, burst + 3, burst + 3))
+
+    for clean, block in zip(clean_blocks, received):
+        case.send(clean, block)
+    case.burst = (burst + 4, 4, 0, 4 * len(columns))
+    case.note("pass 4 of period %d: %d write-backs into block %d, all for partition 0"
+              % (burst + 4, 4 * len(columns), burst))
+    case.note("blocks %d-%d error free, block %d takes the row-store slot of block %d"
+              % (burst + 3, len(clean_blocks) - 1, burst + 5, burst))
+    return case
+
+
+BUILDERS = (build_workload, build_errors, build_align, build_short, build_overload)
 
 
 # OUTPUT
@@ -208,9 +279,42 @@ def residual_errors(case, outputs):
     return wrong
 
 
+def write_back_lines(case, trace):
+    entries = sc.write_backs(trace)
+    table = {}
+    for entry in entries:
+        incoming, local = table.setdefault((entry.period, entry.pass_number),
+                                           ([0] * sc.PARTITIONS, [0] * sc.PARTITIONS))
+        (incoming if entry.incoming else local)[entry.partition] += 1
+
+    period, pass_number, partition, expected = case.burst
+    found = table.get((period, pass_number), ([0] * sc.PARTITIONS,))[0][partition]
+    if found != expected:
+        raise RuntimeError("%s: %d write-backs for partition %d in pass %d of period %d, %d intended"
+                           % (case.name, found, partition, pass_number, period, expected))
+    burst_blocks = sorted({entry.block for entry in entries
+                           if (entry.period, entry.pass_number) == (period, pass_number)})
+    final_blocks = sorted({entry.block for entry in entries if entry.pass_number == 4})
+
+    lines = [
+        ("burst_period", period),
+        ("burst_pass", pass_number),
+        ("burst_partition", partition),
+        ("burst_block", " ".join(str(block) for block in burst_blocks)),
+        ("burst_write_backs", found),
+        ("pass4_write_back_blocks", " ".join(str(block) for block in final_blocks)),
+    ]
+    for (period, pass_number), (incoming, local) in sorted(table.items()):
+        lines.append(("write_backs", "period %d pass %d incoming %s local %s"
+                      % (period, pass_number, " ".join(str(count) for count in incoming),
+                         " ".join(str(count) for count in local))))
+    return lines
+
+
 def write_case(case, directory):
     length = len(case.stream) + sc.LATENCY + DRAIN
-    model = sc.StaircaseModel()
+    trace = []
+    model = sc.StaircaseModel(trace)
     outputs = sc.run(case.stream, length, model)
     counters = model.counters
 
@@ -241,6 +345,8 @@ def write_case(case, directory):
         ("beats_out_valid", sum(valid for valid, _, _ in outputs)),
         ("residual_symbol_errors", residual_errors(case, outputs)),
     ]
+    if case.burst is not None:
+        info += write_back_lines(case, trace)
     with open(folder / "info.txt", "w") as handle:
         handle.write(INFO_HEADER)
         handle.writelines("%s %s\n" % item for item in info)

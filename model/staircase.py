@@ -1,5 +1,6 @@
 """Reference model of the staircase FEC decoder, without skipped codewords or dropped write-backs."""
 
+import collections
 import random
 import sys
 
@@ -18,6 +19,7 @@ BEAT_BYTES = 16
 OUTPUT_DELAY = 9                  # D0
 LATENCY = 5 * PERIOD + OUTPUT_DELAY
 IDLE = (0, 0, 0)
+PARTITIONS = 6
 
 CLEAN = "clean"
 FAILED = "failed"
@@ -342,6 +344,27 @@ def run(stream, length, model=None):
         valid, start, data = stream[time] if time < len(stream) else IDLE
         outputs.append(model.cycle(valid, start, data))
     return outputs
+
+
+# WRITE-BACKS
+
+WriteBack = collections.namedtuple("WriteBack", "period pass_number partition incoming block row column")
+
+
+def write_backs(trace):
+    """Row-store write-backs of the applied decodes in a trace, one entry per corrected symbol."""
+    entries = []
+    for period, pass_number, first, index, status, corrections in trace:
+        if status != APPLIED:
+            continue
+        for position, _ in corrections:
+            if position < SIZE:
+                entries.append(WriteBack(period, pass_number, position % PARTITIONS, True,
+                                         first, position, index))
+            else:
+                entries.append(WriteBack(period, pass_number, index % PARTITIONS, False,
+                                         first + 1, index, position - SIZE))
+    return entries
 
 
 # SELF-TEST

@@ -125,7 +125,39 @@ def check_alignment():
     assert all(data == 0 for valid, _, data in outputs if not valid)
 
 
-CHECKS = (check_encoder, check_decode_exact, check_beyond_capability, check_period_loop, check_alignment)
+def check_write_backs():
+    blocks = clean_blocks(4, 7)
+    generator = random.Random(8)
+    received = [sc.copy_block(block) for block in blocks]
+
+    # local write-backs from row 7 of block 1
+    local_columns = sorted(generator.sample(range(sc.SIZE), 4))
+    for column in local_columns:
+        received[1][7][column] ^= generator.randrange(1, 256)
+
+    # incoming write-backs from row 12 of block 2, rejected by its row decode
+    incoming_columns = sorted(generator.sample(range(sc.SIZE), 6))
+    while True:
+        for column in incoming_columns:
+            received[2][12][column] = blocks[2][12][column] ^ generator.randrange(1, 256)
+        status, _ = sc.decode(sc.syndromes(sc.codeword(received[1], received[2], 12)))
+        if status == sc.FAILED:
+            break
+
+    stream = [cycle for block in received for cycle in stream_of(block)]
+    trace = []
+    model = sc.StaircaseModel(trace)
+    outputs = sc.run(stream, len(stream) + sc.LATENCY + sc.PERIOD, model)
+    expected = [sc.WriteBack(1, 1, 1, False, 1, 7, column) for column in local_columns]
+    expected += [sc.WriteBack(3, 1, 0, True, 2, 12, column) for column in incoming_columns]
+    assert sorted(sc.write_backs(trace)) == sorted(expected), "write-backs differ: %s" % sc.write_backs(trace)
+    assert model.counters["symbols"] == len(expected)
+    expected_beats = [beat for block in blocks for beat in sc.block_beats(block)]
+    assert [data for valid, _, data in outputs if valid] == expected_beats
+
+
+CHECKS = (check_encoder, check_decode_exact, check_beyond_capability, check_period_loop, check_alignment,
+          check_write_backs)
 
 
 def main():
