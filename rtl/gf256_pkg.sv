@@ -1,4 +1,4 @@
-// GF(2^8) arithmetic on x^8 + x^4 + x^3 + x^2 + 1 shared by both levels.
+// GF(2^8) arithmetic on x^8 + x^4 + x^3 + x^2 + 1 for both levels.
 package gf256_pkg;
 
   localparam logic [8:0] GF_POLY = 9'h11D;
@@ -88,6 +88,31 @@ package gf256_pkg;
   // inverse as a 256-entry lookup for datapath use, zero maps to zero
   function automatic logic [7:0] gf_inv_lookup(input logic [7:0] a);
     return GF_INV_TABLE[8*a +: 8];
+  endfunction
+
+  // product by alpha
+  function automatic logic [7:0] gf_xtime(input logic [7:0] a);
+    return {a[6:0], 1'b0} ^ (a[7] ? GF_POLY[7:0] : 8'h00);
+  endfunction
+
+  // same product as gf_mul, unrolled so that the simulator needs no loop
+  function automatic logic [7:0] gf_mul_unrolled(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] a1;
+    logic [7:0] a2;
+    logic [7:0] a3;
+    logic [7:0] a4;
+    logic [7:0] a5;
+    logic [7:0] a6;
+    logic [7:0] a7;
+    a1 = gf_xtime(a);
+    a2 = gf_xtime(a1);
+    a3 = gf_xtime(a2);
+    a4 = gf_xtime(a3);
+    a5 = gf_xtime(a4);
+    a6 = gf_xtime(a5);
+    a7 = gf_xtime(a6);
+    return ({8{b[0]}} & a) ^ ({8{b[1]}} & a1) ^ ({8{b[2]}} & a2) ^ ({8{b[3]}} & a3)
+         ^ ({8{b[4]}} & a4) ^ ({8{b[5]}} & a5) ^ ({8{b[6]}} & a6) ^ ({8{b[7]}} & a7);
   endfunction
 
 endpackage
