@@ -1,0 +1,247 @@
+`timescale 1ns/1ps
+
+module mem_syndrome_memory_tb;
+
+  localparam int PERIODS = 24;
+  localparam int PERIOD = 576;
+
+  logic clk = 1'b0;
+
+  always #0.5 clk = ~clk;
+
+  // DEVICE
+
+  logic        rst;
+  logic        flush;
+  logic [2:0]  part_id;
+  logic [9:0]  grid_cycle;
+  logic [5:0]  grid_block;
+  logic        rd_valid;
+  logic [6:0]  rd_addr;
+  logic        rd_data_valid;
+  logic [63:0] rd_data;
+  logic        msg_valid;
+  logic [6:0]  msg_addr;
+  logic [7:0]  msg_exponent;
+  logic [7:0]  msg_value;
+  logic        msg_grant;
+  logic        own_valid;
+  logic [6:0]  own_addr;
+  logic [63:0] own_delta;
+  logic        own_grant;
+  logic        eng_valid;
+  logic [6:0]  eng_addr;
+  logic [63:0] eng_delta;
+  logic        eng_grant;
+
+  syndrome_memory dut (.*);
+
+  // FIELD ARITHMETIC
+
+  // built here from the polynomial, apart from the RTL package
+  logic [7:0] antilog [510];
+  int         logarithm [256];
+
+  function automatic logic [7:0] multiply(logic [7:0] left, logic [7:0] right);
+    if (left == 8'h00 || right == 8'h00)
+      return 8'h00;
+    return antilog[logarithm[left] + logarithm[right]];
+  endfunction
+
+  function automatic logic [63:0] message_delta(logic [7:0] exponent, logic [7:0] value);
+    logic [63:0] delta;
+    for (int root = 0; root < 8; root++)
+      delta[8*root +: 8] = multiply(antilog[(int'(exponent) * (root + 247)) % 255], value);
+    return delta;
+  endfunction
+
+  // SOURCES
+
+  typedef struct {
+    bit          valid;
+    logic [6:0]  address;
+    logic [63:0] delta;
+    logic [7:0]  exponent;
+    logic [7:0]  value;
+  } request_t;
+
+  typedef struct {
+    int          due;
+    logic [6:0]  address;
+    logic [63:0] value;
+  } expected_read_t;
+
+  request_t       message;
+  request_t       own;
+  request_t       engine;
+  logic [63:0]    golden [128];
+  expected_read_t reads [$];
+  logic [6:0]     hot [3];
+  int             cycle;
+  int             errors = 0;
+  int             compared = 0;
+  int             updates = 0;
+  int             flushes = 0;
+  int             message_load;
+  int             own_load;
+  int             engine_load;
+  int             flush_left;
+
+  function automatic logic [6:0] pick_address();
+    if (($urandom % 4) != 0)
+      return hot[$urandom % 3];
+    return 7'($urandom);
+  endfunction
+
+  // no update may be in flight into the slot that is cleared at grid cycle 0
+  function automatic bit blocked(logic [6:0] address);
+    return grid_cycle >= 10'd574 && address[6:4] == 3'(grid_block + 6'd1);
+  endfunction
+
+  task automatic refill(inout request_t request, input int load);
+    if (!request.valid && ($urandom % 100) < load) begin
+      request.valid = 1'b1;
+      request.address = pick_address();
+      request.delta = {$urandom, $urandom};
+      request.exponent = 8'($urandom % 192);
+      request.value = 8'($urandom);
+    end
+  endtask
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 10)
+      $display("mem_syndrome_memory: cycle %0d: %s", cycle, text);
+  endtask
+
+  // RUN
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    antilog[0] = 8'h01;
+    for (int power = 1; power < 510; power++)
+      antilog[power] = antilog[power - 1][7] ? ((antilog[power - 1] << 1) ^ 8'h1D) : (antilog[power - 1] << 1);
+    for (int power = 0; power < 255; power++)
+      logarithm[antilog[power]] = power;
+
+    flush_left = 0;
+    message = '{default: 0};
+    own = '{default: 0};
+    engine = '{default: 0};
+    for (int entry = 0; entry < 128; entry++)
+      golden[entry] = '0;
+    for (int index = 0; index < 3; index++)
+      hot[index] = 7'($urandom);
+
+    rst = 1'b1;
+    flush = 1'b0;
+    part_id = 3'd2;
+    grid_cycle = 10'd0;
+    grid_block = 6'd0;
+    rd_valid = 1'b0;
+    msg_valid = 1'b0;
+    own_valid = 1'b0;
+    eng_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    for (cycle = 0; cycle < PERIODS * PERIOD; cycle++) begin
+      // outputs of this cycle
+      if (reads.size() != 0 && reads[0].due == cycle) begin
+        expected_read_t expected;
+        expected = reads.pop_front();
+        compared++;
+        if (!rd_data_valid)
+          fail($sformatf("pass read of entry %0d missing", expected.address));
+        else if (rd_data !== expected.value)
+          fail($sformatf("entry %0d read %h, expected %h", expected.address, rd_data, expected.value));
+      end else if (rd_data_valid) begin
+        fail("rd_data_valid without a read");
+      end
+
+      // grid and load phases
+      grid_cycle = 10'(cycle % PERIOD);
+      grid_block = 6'((cycle / PERIOD) % 40);
+      if (grid_cycle % 64 == 0) begin
+        hot[$urandom % 3] = 7'($urandom);
+        message_load = $urandom % 100;
+        own_load = $urandom % 60;
+        engine_load = $urandom % 80;
+      end
+      if (grid_cycle == 10'd0) begin
+        for (int entry = 0; entry < 16; entry++)
+          golden[{grid_block[2:0], 4'(entry)}] = '0;
+      end
+      if (flush_left == 0 && ($urandom % 3000) == 0) begin
+        flush_left = 1 + ($urandom % 4);
+        flushes++;
+      end
+      flush = flush_left != 0;
+      if (flush_left != 0)
+        flush_left--;
+      if (flush && reads.size() != 0 && reads[reads.size() - 1].due == cycle + 1)
+        void'(reads.pop_back());
+
+      // requests
+      refill(message, message_load);
+      refill(own, own_load);
+      refill(engine, engine_load);
+      rd_valid = grid_cycle[2:0] == 3'd0 && ($urandom % 5) != 0;
+      rd_addr = pick_address();
+      msg_valid = message.valid && !blocked(message.address);
+      msg_addr = message.address;
+      msg_exponent = message.exponent;
+      msg_value = message.value;
+      own_valid = own.valid && !blocked(own.address);
+      own_addr = own.address;
+      own_delta = own.delta;
+      eng_valid = engine.valid && !blocked(engine.address);
+      eng_addr = engine.address;
+      eng_delta = engine.delta;
+
+      // grants of this cycle
+      #0.1;
+      if (msg_grant !== (msg_valid && grid_cycle[2:0] != 3'd0 && !flush))
+        fail("msg_grant wrong");
+      if (own_grant !== (own_valid && !msg_valid && grid_cycle[2:0] != 3'd0 && !flush))
+        fail("own_grant wrong");
+      if (eng_grant !== (eng_valid && !own_valid && !msg_valid && grid_cycle[2:0] != 3'd0 && !flush))
+        fail("eng_grant wrong");
+      if (rd_valid && !flush)
+        reads.push_back('{due: cycle + 2, address: rd_addr, value: golden[rd_addr]});
+      if (msg_grant) begin
+        golden[message.address] ^= message_delta(message.exponent, message.value);
+        message.valid = 1'b0;
+        updates++;
+      end
+      if (own_grant) begin
+        golden[own.address] ^= own.delta;
+        own.valid = 1'b0;
+        updates++;
+      end
+      if (eng_grant) begin
+        golden[engine.address] ^= engine.delta;
+        engine.valid = 1'b0;
+        updates++;
+      end
+      if (flush) begin
+        for (int entry = 0; entry < 128; entry++)
+          golden[entry] = '0;
+      end
+
+      @(negedge clk);
+    end
+
+    if (compared < 1000)
+      fail($sformatf("only %0d reads compared", compared));
+    if (errors != 0)
+      $fatal(1, "mem_syndrome_memory: FAIL, %0d errors", errors);
+    $display("mem_syndrome_memory: PASS, %0d reads compared, %0d updates, %0d flushes", compared, updates, flushes);
+    $finish;
+  end
+
+endmodule
