@@ -1,0 +1,146 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+# LIBRARIES
+# Slow corner, with LVT first so that it sets the units and is the base Vt.
+# SLVT serves late paths, and the RVT sequential library is read only for the
+# clock gate that the RTL instantiates by name.
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_slow = $(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,AO_$(1)_SS_nldm_211120.lib.gz \
+  INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib \
+  SIMPLE_$(1)_SS_nldm_211120.lib.gz)
+SYNTH_LIBS ?= $(call asap7_slow,LVT) $(call asap7_slow,SLVT) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_LIBS ?= $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+# Layout may add cells of any Vt, so checks of its netlists read all three.
+CHECK_LIBS ?= $(call asap7_slow,LVT) $(call asap7_slow,SLVT) $(call asap7_slow,RVT)
+
+# SOURCES AND RESULTS
+BUILD_DIR ?= build
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PARTITION_RTL ?= $(call design_files,designs/decoder_partition.json)
+TOP_RTL ?= $(call design_files,designs/staircase_decoder.json)
+PARTITION_PARAMS ?=
+SYNTH_SDC_PARTITION ?= constraints/drivers.sdc constraints/decoder_partition.func.sdc
+SYNTH_SDC_TOP ?= constraints/drivers.sdc constraints/staircase_decoder.func.sdc
+SDC_DEPENDENCIES := $(wildcard constraints/*.sdc)
+
+# SYNTHESIS
+# The netlist is the same at any thread count; the count is pinned so that
+# run times compare. With a run record, an SDC command that fails ends the
+# run with a non-zero exit instead of a warning.
+SYNTH_THREADS ?= 8
+SLVT_MAX_PERCENT ?= 28
+
+# $(call synthesize,TOP,RTL,SDC,EXTRA OPTIONS)
+define synthesize
+@mkdir -p $(@D)
+@rm -f $@ $(@D)/$(1).run.json
+@echo "synthesis: $(1) into $(@D)"
+@$(GATESYN) --run-record $(@D)/$(1).run.json tools/synth.tcl -top $(1) -out $(@D) \
+  -rtl '$(2)' -sdc '$(3)' -libs '$(SYNTH_LIBS)' -macro_libs '$(MACRO_LIBS)' \
+  -threads $(SYNTH_THREADS) $(4) > $(@D)/$(1).log 2>&1 \
+  || { tail -n 20 $(@D)/$(1).log; rm -f $@; echo "synthesis: $(1) failed (see $(@D)/$(1).log)"; exit 1; }
+@grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(@D)/$(1).log || true
+@$(PYTHON) flow/cell_report.py $@ --max-slvt $(SLVT_MAX_PERCENT) > $(@D)/$(1).cell_report.txt \
+  || { cat $(@D)/$(1).cell_report.txt; rm -f $@; exit 1; }
+@tail -n 9 $(@D)/$(1).cell_report.txt
+endef
+
+$(BUILD_DIR)/decoder_partition/synth/decoder_partition.v: tools/synth.tcl flow/cell_report.py $(PARTITION_RTL) $(SDC_DEPENDENCIES)
+	$(call synthesize,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),$(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)'))
+
+$(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: tools/synth.tcl flow/cell_report.py $(TOP_RTL) $(SDC_DEPENDENCIES)
+	$(call synthesize,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition)
+
+# EQUIVALENCE
+# The checker refuses inputs that lie in its working folder or behind a
+# symbolic link (build/ is one), so it runs in the real folder with its
+# inputs in in/. The scan outputs are taken off both designs, because
+# stitching rewires them, and only exit 0 passes.
+EQ_THREADS ?= 4
+EQ_BUDGET_S ?= 3600
+PARTITION_PLACED_NETLIST ?= $(BUILD_DIR)/decoder_partition/final/decoder_partition.v
+empty :=
+comma := ,
+eq_quote = $(subst $(empty) ,$(comma) ,$(strip $(foreach word,$(1),'$(word)')))
+
+# $(call reference,TOP,RTL,EXTRA OPTIONS)
+define reference
+@mkdir -p $(@D)
+@rm -f $@ $@.run.json
+@echo "reference: $(1) into $@"
+@$(GATESYN) --run-record $@.run.json ref --top $(1) $(addprefix --lib ,$(CHECK_LIBS) $(MACRO_LIBS)) \
+  --ignore-assertions --remove-port scan_out $(3) -o $@ --findings $@.findings $(2) > $@.log 2>&1 \
+  || { tail -n 20 $@.log; rm -f $@; echo "reference: $(1) failed (see $@.log)"; exit 1; }
+endef
+
+# $(call equivalence,TOP,NETLIST,REFERENCE,HINTS,CLOCKS,EXTRA JOB LINE)
+define equivalence
+@rm -rf $(@D) && mkdir -p $(@D)/in
+@echo "equivalence: $(2) against $(3)"
+@cp $(3) $(@D)/in/ref.v && cp $(3).boxes $(@D)/in/ref.v.boxes && cp -r $(4) $(@D)/in/hints
+@$(PYTHON) flow/demote_ports.py $(2) $(@D)/in/net.v --port scan_out
+@golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3).findings && echo dont_care || echo free); \
+sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call eq_quote,$(CHECK_LIBS) $(MACRO_LIBS))|" \
+  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CLOCKS@|$(call eq_quote,$(5))|" \
+  -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@EXTRA@|$(6)|" \
+  tools/eqcheck/job.yaml.in > $(@D)/job.yaml
+@cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  grep -E 'Verdict' eqcheck.out | sed 's/.*Verdict/Verdict/'; \
+  if [ $$status -ne 0 ]; then tail -n 20 eqcheck.out; echo "equivalence: exit $$status, not a pass (see $(@D)/eqcheck.out)"; exit 1; fi
+@touch $@
+endef
+
+$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v: $(PARTITION_RTL)
+	$(call reference,decoder_partition,$(PARTITION_RTL),$(addprefix -G ,$(PARTITION_PARAMS)))
+
+$(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v: $(TOP_RTL)
+	$(call reference,staircase_decoder,$(TOP_RTL),--blackbox decoder_partition)
+
+$(BUILD_DIR)/decoder_partition/eq/synth/pass: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v tools/eqcheck/job.yaml.in
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
+
+$(BUILD_DIR)/decoder_partition/eq/placed/pass: $(PARTITION_PLACED_NETLIST) $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v tools/eqcheck/job.yaml.in \
+  | $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
+
+# With two clocks the checker's pulse guard is off; the crossings are held
+# to their schemes by sign-off instead.
+$(BUILD_DIR)/staircase_decoder/eq/synth/pass: $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v $(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v tools/eqcheck/job.yaml.in
+	$(call equivalence,staircase_decoder,$<,$(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v,$(BUILD_DIR)/staircase_decoder/synth/stages,clk mgmt_clk,control_rule: off)
+
+.PHONY: synth-partition synth-top equiv-partition equiv-partition-placed equiv-top
+synth-partition: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v
+synth-top: $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v
+equiv-partition: $(BUILD_DIR)/decoder_partition/eq/synth/pass
+equiv-partition-placed: $(BUILD_DIR)/decoder_partition/eq/placed/pass
+equiv-top: $(BUILD_DIR)/staircase_decoder/eq/synth/pass
+
+# SIMULATION
+# $(SIM) -f FILES.f --top TB +ARGS compiles and runs, and exits 1 on $error
+# or a failed assertion. A gate netlist runs with the cell models below and
+# no specify blocks; the clock gate and the SRAMs take the models in sim/.
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM = $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED)
+GATE_SIM = $(SIM) -nospecify $(BUILD_DIR)/cell_models/asap7_slow.v
+VERILATE = $(POPPY) verilate
+
+$(BUILD_DIR)/cell_models/asap7_slow.v:
+	@mkdir -p $(@D)
+	@$(GATESYN) models $(addprefix --lib ,$(CHECK_LIBS)) -o $@ > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+# PLACE AND ROUTE
+# The layout scripts keep to OpenROAD's commands, which the router runs as
+# they are. $(PNR) SCRIPT runs one script and exits; the stock flow takes
+# the router by $(ORFS_TOOL_VARIABLES) on make's command line.
+PNR_THREADS ?= 8
+PNR = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+ORFS_TOOL_VARIABLES = OPENROAD_EXE=$(shell command -v $(LAYPNR))
