@@ -1,0 +1,9 @@
+source flow/common/setup.tcl
+source flow/common/constraints.tcl
+
+read_db $build_dir/$stage_in.odb
+read_constraints $mode_sdc $driver_sdc
+source $rc_tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers

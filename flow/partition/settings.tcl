@@ -1,0 +1,60 @@
+source flow/settings/asap7.tcl
+
+# DESIGN
+set design decoder_partition
+set netlist_dir build/decoder_partition/synth
+set mode_sdc constraints/decoder_partition.func.sdc
+set driver_sdc constraints/drivers.sdc
+set clock_ports {clk}
+set hard_blocks {}
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_margin 2.16
+set core_step 0.54
+
+# MACROS
+set row_store_master fakeram_256x64
+set syndrome_master fakeregfile_128x64
+set macro_halo {2.16 2.16}
+set macro_stack_gap 0.0
+set pin_band_share 0.22
+
+# PINS
+set pin_layers {bottom M5}
+set pin_span {bottom 1.0}
+set pin_min_pitch_tracks 3
+set pin_groups {
+  bottom {
+    part_id rst ing_valid ing_cycle ing_block ing_owner ing_index ing_beat ing_data
+    seq_pass_start seq_pass_id seq_pair_slot seq_pair_valid seq_flush
+    clk
+    msg_rx_valid msg_rx_data msg_rx_credit msg_tx_valid msg_tx_data msg_tx_credit
+    egr_valid egr_data
+    stat_read stat_corrected stat_failed stat_symbols stat_stall stat_late stat_skip stat_drop stat_wbq_level
+    scan_en test_mode scan_in scan_out
+  }
+}
+
+# POWER
+set supply_pin_layer M6
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# PLACEMENT
+set place_density 0.62
+set detail_max_displacement 40
+
+# SCAN
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk 4}
+set scan_column_width 6.0
+set scan_no_chain_end {*.first_stage* {*_sync.stages\[0\]*}}
