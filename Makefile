@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD_DIR ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+PARTITION := decoder_partition
+TOP := staircase_decoder
+PART_DIR := $(BUILD_DIR)/$(PARTITION)
+TOP_DIR := $(BUILD_DIR)/$(TOP)
+
+.PHONY: help
+help:
+	@echo "make check-model     model self checks and committed cases against the model"
+	@echo "make units           unit benches of every RTL unit"
+	@echo "make bench           sign-off lock, design and bench checks at both levels"
+	@echo "make place-partition synthesis, floorplan and placement of the partition"
+	@echo "make place-top       the same for the top, on the partition's abstract"
+	@echo "make early           early sign-off of constraints and taps at both levels"
+	@echo "make ci              all that CI runs"
+
+# MODEL AND CASES
+.PHONY: cases check-model
+cases:
+	$(PYTHON) model/make_cases.py
+
+check-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+# UNIT BENCHES
+.PHONY: units
+units:
+	bash tests/units/run.sh
+	bash tests/units/run_mem.sh
+	bash tests/units/run_ctl.sh
+	bash tests/units/run_top.sh
+
+# SIGN-OFF CHECKS OF THE SOURCES
+# Each run gets its own folder, since a run empties it first.
+.PHONY: bench bench-partition bench-top
+bench: bench-partition bench-top
+
+bench-partition:
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(PARTITION).bench
+
+bench-top:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP).bench
+
+# PARTITION LAYOUT
+PARTITION_STAGES := floorplan macros pins pdn scan place abstract
+PARTITION_DBS := $(foreach stage,$(PARTITION_STAGES),$(PART_DIR)/$(stage).odb)
+
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/$(PARTITION).v flow/partition/floorplan.tcl flow/partition/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES)
+	$(PNR) flow/partition/floorplan.tcl
+
+$(PART_DIR)/macros.odb: $(PART_DIR)/floorplan.odb flow/partition/macros.tcl
+	$(PNR) flow/partition/macros.tcl
+
+$(PART_DIR)/pins.odb: $(PART_DIR)/macros.odb flow/partition/pins.tcl
+	$(PNR) flow/partition/pins.tcl
+
+$(PART_DIR)/pdn.odb: $(PART_DIR)/pins.odb flow/partition/pdn.tcl
+	$(PNR) flow/partition/pdn.tcl
+
+$(PART_DIR)/scan.odb: $(PART_DIR)/pdn.odb flow/partition/scan.tcl
+	$(PNR) flow/partition/scan.tcl
+
+$(PART_DIR)/place.odb: $(PART_DIR)/scan.odb flow/partition/place.tcl
+	$(PNR) flow/partition/place.tcl
+
+$(PART_DIR)/abstract.odb: $(PART_DIR)/place.odb flow/partition/abstract.tcl
+	$(PNR) flow/partition/abstract.tcl
+
+.PHONY: place-partition check-partition-floorplan picture-partition
+place-partition: $(PART_DIR)/place.odb
+
+check-partition-floorplan: $(PART_DIR)/place.odb
+	$(PYTHON) flow/check_floorplan.py partition
+
+picture-partition: $(PART_DIR)/place.odb
+	LEVEL=partition STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# TOP LAYOUT
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/abstract.odb flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES)
+	$(PNR) flow/top/floorplan.tcl
+
+$(TOP_DIR)/macros.odb: $(TOP_DIR)/floorplan.odb flow/top/macros.tcl
+	$(PNR) flow/top/macros.tcl
+
+$(TOP_DIR)/pins.odb: $(TOP_DIR)/macros.odb flow/top/pins.tcl
+	$(PNR) flow/top/pins.tcl
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pins.odb flow/top/pdn.tcl
+	$(PNR) flow/top/pdn.tcl
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb flow/top/scan.tcl
+	$(PNR) flow/top/scan.tcl
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb flow/top/place.tcl
+	$(PNR) flow/top/place.tcl
+
+.PHONY: place-top check-top-floorplan picture-top
+place-top: $(TOP_DIR)/place.odb
+
+check-top-floorplan: $(TOP_DIR)/place.odb
+	$(PYTHON) flow/check_floorplan.py top
+
+picture-top: $(TOP_DIR)/place.odb
+	LEVEL=top STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# EARLY SIGN-OFF
+.PHONY: early early-partition early-top
+early: early-partition early-top
+
+early-partition: $(PART_DIR)/place.def
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --early $(PART_DIR)/place.def --out $(BUILD_DIR)/signoff/$(PARTITION).early
+
+early-top: $(TOP_DIR)/synth/$(TOP).v
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD_DIR)/signoff/$(TOP).early
+
+$(PART_DIR)/place.def: $(PART_DIR)/place.odb
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: check-model units bench place-partition check-partition-floorplan equiv-partition early

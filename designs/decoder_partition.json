@@ -1,0 +1,86 @@
+{
+  "top": "decoder_partition",
+  "files": [
+    "rtl/gf256_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/row_store.sv",
+    "rtl/syndrome_engine.sv",
+    "rtl/syndrome_memory.sv",
+    "rtl/pass_control.sv",
+    "rtl/key_equation_solver.sv",
+    "rtl/chien_forney.sv",
+    "rtl/correction_unit.sv",
+    "rtl/message_tx.sv",
+    "rtl/message_rx.sv",
+    "rtl/decoder_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "staircase_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/ingest_distributor.sv",
+      "rtl/window_sequencer.sv",
+      "rtl/correction_crossbar.sv",
+      "rtl/output_collector.sv",
+      "rtl/register_file.sv",
+      "rtl/register_port.sv",
+      "rtl/staircase_decoder.sv",
+      "tb/staircase_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=align",
+      "+test=overload",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=reset_both",
+      "+test=reset_transfer",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/staircase.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/partition/settings.tcl",
+    "sdc": [
+      "constraints/decoder_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decodes_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,44 @@
+include = "signoff/decoder_partition.limits.toml"
+design = "designs/decoder_partition.json"
+
+[files]
+synth = "build/decoder_partition/synth/decoder_partition.v"
+def = "build/decoder_partition/final/decoder_partition.def"
+gds = "build/decoder_partition/final/decoder_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drivers.sdc", "constraints/decoder_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drivers.sdc", "constraints/decoder_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+# Port budgets of the partition, derived in the specification (Partition
+# budgets): 600 ps outside for the spine, 400 ps inside to the port register.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,72 @@
+include = "signoff/staircase_decoder.limits.toml"
+design = "designs/staircase_decoder.json"
+
+[files]
+synth = "build/staircase_decoder/synth/staircase_decoder.v"
+def = "build/staircase_decoder/final/staircase_decoder.def"
+gds = "build/staircase_decoder/final/staircase_decoder.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drivers.sdc", "constraints/staircase_decoder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drivers.sdc", "constraints/staircase_decoder.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "decoder_partition"
+lef = "build/decoder_partition/final/decoder_partition.lef"
+gds = "build/decoder_partition/final/decoder_partition.gds"
+lib = { slow = "build/decoder_partition/final/decoder_partition_slow.lib", typical = "build/decoder_partition/final/decoder_partition_typical.lib", fast = "build/decoder_partition/final/decoder_partition_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "management request into the core domain, address and data held while it is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+reason = "asynchronous reset ports, each synchronized in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[6]"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
