@@ -65,7 +65,7 @@ $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: tools/synth.tcl flow/c
 # stitching rewires them, and only exit 0 passes.
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 3600
-PARTITION_PLACED_NETLIST ?= $(BUILD_DIR)/decoder_partition/final/decoder_partition.v
+PARTITION_PLACED_NETLIST ?= $(BUILD_DIR)/decoder_partition/place.v
 empty :=
 comma := ,
 eq_quote = $(subst $(empty) ,$(comma) ,$(strip $(foreach word,$(1),'$(word)')))
@@ -144,3 +144,10 @@ $(BUILD_DIR)/cell_models/asap7_slow.v:
 PNR_THREADS ?= 8
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 ORFS_TOOL_VARIABLES = OPENROAD_EXE=$(shell command -v $(LAYPNR))
+
+# TOOL CHECK
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(PYTHON) verilator openroad signoff; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: all found"
