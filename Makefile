@@ -128,4 +128,5 @@ $(PART_DIR)/place.def: $(PART_DIR)/place.odb
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: check-model units bench place-partition check-partition-floorplan equiv-partition early
+ci:
+	bash tests/checks.sh

@@ -275,8 +275,10 @@ reset. Never a mix of the two.
 Minimum reset lengths: ``rst_n`` low for 8 ``clk`` cycles, ``mgmt_rst_n`` low
 for 4 ``mgmt_clk`` cycles. Each domain's clock must run while its reset is
 low. The first access may start in the first ``mgmt_clk`` cycle after
-``mgmt_rst_n`` rises. The first ``in_start`` may come in the first ``clk``
-cycle after ``rst_n`` rises.
+``mgmt_rst_n`` rises. The core leaves reset in the fifth ``clk`` cycle after
+the one in which ``rst_n`` rises: an ``in_start`` before that cycle is
+ignored, and the first ``in_start`` may come in that cycle. A register
+request raised earlier waits and is served after it.
 
 Collisions
 ----------

@@ -142,6 +142,11 @@ synchronizer, with one more register stage in each partition.
        ``reg_rdata``
      - all of the core domain; decoding goes on undisturbed
 
+All core logic leaves reset on the same edge: three edges after the
+synchronizer releases, that is in the fifth ``clk`` cycle after the one in
+which ``rst_n`` rises. The ingest port and the register port's core side
+accept nothing before that cycle.
+
 Minimum reset lengths are derived from the longest chain that each reset must
 clear. The core reset must stay asserted, at the ``rst_n`` port, for at least
 8 ``clk`` cycles: 3 for the synchronizer, 2 for the distribution registers, 1
@@ -234,8 +239,17 @@ Pass rules:
   then are skipped and counted.
 * A pass whose pair includes a block that was not received (after reset,
   after an idle period or after a flush) reads nothing.
-* Each pass 2, 3 and 4, read or not, ends with an end-of-pass marker that
-  follows its last codeword through the decoder.
+* Each pass 2, 3 and 4, read or not, ends with an end-of-pass marker. The
+  marker rides with the pass's last read, and the correction unit sends it
+  right after that codeword's messages. Only a pass that reads nothing, or
+  ends at the cut-off, sends a marker token of its own. A marker sent on
+  the slot after the last read would reach the column-0 partitions two
+  cycles after the next slot, so every adjacent pass would start late.
+* A pass command that arrives while the previous pass still runs waits, one
+  deep. A third command ends the running pass: its remaining codewords are
+  skipped and counted, and its marker is still sent, because the combined
+  markers of all other partitions wait for it. This happens only under
+  overload.
 
 Row store
 ~~~~~~~~~
@@ -630,6 +644,25 @@ registered inside the partition.
 
 The sequencer's signals ride the ingest register stages, so a partition sees
 ``seq_pass_start`` at the local cycle of the slot.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every path across the partition boundary runs from a register on the spine
+to the partition's port register, or back, in one 1000 ps cycle. We give the
+partition 400 ps inside, from its pin to the first register or from the last
+register to its pin, and 600 ps outside. The outside budget covers:
+
+* the spine register's clock-to-output, about 50 ps at SS;
+* up to 130 um of spine wire with repeaters, about 2.6 kOhm and 25 fF on M4,
+  so 30 to 60 ps of wire plus two or three repeaters;
+* the clock skew between the top's tree and the partition's tree, which can
+  reach 85 ps on this kit before the top is balanced to the partition.
+
+That is about 200 ps of delay against 600. Inside, a pin-to-register path is
+a buffer and a flop setup, about 150 ps against 400. ``part_id`` is tied at
+the top and is timed as an ordinary input. In the SDC the partition's ports
+carry an input and output delay of 600 ps against the mean clock arrival.
 
 Partition units
 ---------------
