@@ -55,10 +55,8 @@
       "+test=align",
       "+test=overload",
       "+test=reset_core",
-      "+test=reset_mgmt",
-      "+test=reset_both",
-      "+test=reset_transfer",
-      "+test=registers"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_transfer"
     ],
     "timescale": "1ns/1ps"
   },

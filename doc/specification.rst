@@ -265,10 +265,25 @@ cycle before it is written. Ingest then writes one bank pair while egress
 reads the other, and no word is lost. Egress runs whether or not a block
 arrives, so idle periods leave at the same delay as they arrived.
 
-Write-backs use the row store outside its own row window: a write-back reads
-its word at a local cycle ``c`` with ``(c - 6p) mod 36`` in 8 to 33 and writes
-it at ``c + 2``. One write-back is in flight at a time, so up to eight are
-done in each 36 cycles.
+Write-backs use the row store outside its own row window. A write-back reads
+its word at a local cycle ``c`` and writes it at ``c + 2``, and both cycles
+must have ``(c - 6p) mod 36`` in 8 to 33, so the read falls in 8 to 31. It
+issues only when its bank is not used by another write-back in flight at
+``c`` or at ``c + 2``. Otherwise it waits. Up to three write-backs are in
+flight and one can issue each cycle. A bank can be read at ``c`` and
+``c + 1`` and written at ``c + 2`` and ``c + 3``, so write-backs to one bank
+issue at half that rate.
+
+A write-back to the same word as the one issued just before it (same bank
+and address) reads the bank before that word is written. It therefore takes
+the word from the write of the one before it instead of the bank. Any other
+write-back in flight on that word is on the same bank, so the bank rule
+already makes the newer one wait.
+
+The queue is served in order, alternating between incoming and local
+entries when both hold some. A burst of 96 write-backs into two own rows of
+one block, four bytes in each word and the banks taken in turn, is written
+within 200 cycles while own rows keep arriving.
 
 A write-back entry names its block. At issue it is dropped and counted if its
 block is older than ``P-4``, or is ``P-4`` at local cycle 572 or later (the
@@ -298,9 +313,21 @@ frame (local cycle mod 8):
      - use
    * - 0
      - pass read (a read with no write)
-   * - 1 to 7
-     - updates, in priority order: incoming message, own update of the
-       correction unit, row syndrome, column syndrome
+   * - 1
+     - update, in priority order: own update of the correction unit,
+       incoming message, engine update
+   * - 2
+     - update, in priority order: engine update, incoming message, own
+       update
+   * - 3 to 7
+     - updates, in priority order: incoming message, own update, engine
+       update
+
+The syndrome engine offers one update at a time and takes a row syndrome
+ahead of a column syndrome. Own updates come at most one every 8 cycles and
+row syndromes one every 36, so each is granted within 8 cycles even while
+messages arrive in every cycle. A message is refused only in slots 0, 1 and
+2, and never in more than three cycles in a row.
 
 The updates are:
 

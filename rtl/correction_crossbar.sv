@@ -204,13 +204,27 @@ module correction_crossbar (
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst_q)
+      check_armed <= 1'b1;
+  end
   // CHECKS
   logic reset_seen;
 
   initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_q)
+    if (rst_q && check_armed)
       reset_seen <= 1'b1;
     if (reset_seen && !rst_q) begin
       for (int source = 0; source < PARTITIONS; source++) begin

@@ -270,9 +270,23 @@ module correction_unit (
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst)
+      check_armed <= 1'b1;
+  end
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (check_armed && !rst && !flush) begin
       assert (!(in_valid && busy_q && !entry_last))
         else $error("token arrived while the previous one was still being sent");
       assert (!(tx_valid && tx_free == 6'd0))

@@ -453,6 +453,22 @@ module decoder_partition #(
   // Every token must leave the correction unit within 30 cycles of its
   // read, so that with 7 cycles of delivery its last remote update lands
   // within L = 40. Read times wait in a small queue in issue order.
+`ifndef SYNTHESIS
+  // The check starts once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst_q)
+      check_armed <= 1'b1;
+  end
+
   logic [9:0] issue_time [8];
   logic [2:0] issue_head;
   logic [2:0] issue_tail;
@@ -471,10 +487,11 @@ module decoder_partition #(
       end
       if (cw_done) begin
         issue_head <= issue_head + 3'd1;
-        assert (local_time - issue_time[issue_head] <= 10'd30)
+        assert (!check_armed || local_time - issue_time[issue_head] <= 10'd30)
           else $error("token finished %0d cycles after its read", local_time - issue_time[issue_head]);
       end
     end
   end
+`endif
 
 endmodule

@@ -158,9 +158,23 @@ module message_tx (
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst)
+      check_armed <= 1'b1;
+  end
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (check_armed && !rst && !flush) begin
       assert (!(tx_valid && count == 6'(DEPTH)))
         else $error("transmit queue written while full");
       if (leave)

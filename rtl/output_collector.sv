@@ -63,6 +63,20 @@ module output_collector (
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst_q)
+      check_armed <= 1'b1;
+  end
   // CHECKS
   // Both partitions of a column see the same beat, and only one owns its row.
   logic reset_seen;
@@ -70,7 +84,7 @@ module output_collector (
   initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_q)
+    if (rst_q && check_armed)
       reset_seen <= 1'b1;
     if (reset_seen && !rst_q) begin
       for (int column = 0; column < 3; column++)

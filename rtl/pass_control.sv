@@ -324,9 +324,23 @@ module pass_control (
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst)
+      check_armed <= 1'b1;
+  end
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (check_armed && !rst && !flush) begin
       if (seq_pass_start)
         assert (seq_pair_slot == command.block[2:0])
           else $error("pass %0d names pair slot %0d for block %0d",

@@ -121,19 +121,21 @@ module row_store (
   logic       row_start;
   logic [5:0] phase;
   logic [5:0] phase_count;
+  logic       window_open;         // phase_count in 7 to 30
   logic       issue_window;
 
   assign row_start = ing_own & (ing_beat == 3'd0);
   assign phase = row_start ? 6'd0 : phase_count;
-  assign issue_window = (phase >= 6'd7) & (phase <= 6'd32);   // read at phases 8 to 33
+  assign issue_window = window_open & ~row_start;   // read at 8 to 31, write at 10 to 33
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       phase_count <= 6'd0;
-    else if (phase == 6'(LAST_PHASE))
-      phase_count <= 6'd0;
-    else
-      phase_count <= phase + 6'd1;
+      window_open <= 1'b0;
+    end else begin
+      phase_count <= (phase == 6'(LAST_PHASE)) ? 6'd0 : phase + 6'd1;
+      window_open <= (phase >= 6'd6) & (phase <= 6'd29);
+    end
   end
 
   // WRITE-BACK QUEUES
@@ -239,45 +241,48 @@ module row_store (
       wbq_level <= 6'(remote_count) + 6'(local_count);
   end
 
-  // CANDIDATE
+  // HEAD AND CANDIDATE
 
-  // The queue head is moved into a candidate register one cycle before its
-  // issue check, to keep the queue read out of the drop and issue path. It
-  // still counts as a queue entry until it is issued or dropped.
+  // The queue head is moved into a head register and from there into the
+  // candidate register, which is checked for issue. Both still count as
+  // queue entries until the candidate is issued or dropped. The two stages
+  // keep the queue read and the age arithmetic out of the issue path.
+  writeback_t head;
+  logic       head_valid;
+  logic       head_remote;
+  logic       head_free;
+  logic       head_moves;
   writeback_t candidate;
   logic       candidate_valid;
   logic       candidate_remote;
-  logic       prefer_local;
-  logic       candidate_free;
   logic       candidate_stale;
+  logic       candidate_free;
   logic       candidate_issue;
   logic       candidate_drop;
-  logic [6:0] age_raw;
-  logic [5:0] age;
-  logic       read_stage;
-  logic       data_stage;
-  logic       write_stage;
+  logic       prefer_local;
+  logic       bank_busy;
 
-  assign remote_load = candidate_free & (remote_stored != 5'd0) & (~prefer_local | (local_stored == 4'd0));
-  assign local_load = candidate_free & (local_stored != 4'd0) & ~remote_load;
+  assign remote_load = head_free & (remote_stored != 5'd0) & (~prefer_local | (local_stored == 4'd0));
+  assign local_load = head_free & (local_stored != 4'd0) & ~remote_load;
   assign remote_take = (candidate_issue | candidate_drop) & candidate_remote;
   assign local_take = (candidate_issue | candidate_drop) & ~candidate_remote;
-  assign candidate_free = ~candidate_valid | candidate_issue | candidate_drop;
 
-  // age of the entry's block in periods, mod 40
-  assign age_raw = {1'b0, grid_block} - {1'b0, candidate.block};
-  assign age = age_raw[6] ? 6'(age_raw + 7'd40) : age_raw[5:0];
-  assign candidate_stale = (age > 6'd4) | ((age == 6'd4) & (grid_cycle >= DROP_CYCLE));
   assign candidate_drop = candidate_valid & candidate_stale & ~flush;
-  assign candidate_issue = candidate_valid & ~candidate_stale & issue_window & ~read_stage & ~data_stage & ~flush;
+  assign candidate_issue = candidate_valid & ~candidate_stale & issue_window & ~bank_busy & ~flush;
+  assign candidate_free = ~candidate_valid | candidate_issue | candidate_drop;
+  assign head_moves = head_valid & candidate_free;
+  assign head_free = ~head_valid | head_moves;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
+      head_valid <= 1'b0;
       candidate_valid <= 1'b0;
       prefer_local <= 1'b0;
     end else begin
+      if (head_free)
+        head_valid <= remote_load | local_load;
       if (candidate_free)
-        candidate_valid <= remote_load | local_load;
+        candidate_valid <= head_valid;
       if (remote_load | local_load)
         prefer_local <= remote_load;
     end
@@ -285,12 +290,51 @@ module row_store (
 
   always_ff @(posedge clk) begin
     if (remote_load) begin
-      candidate <= remote_entry[remote_read_pointer];
-      candidate_remote <= 1'b1;
+      head <= remote_entry[remote_read_pointer];
+      head_remote <= 1'b1;
     end else if (local_load) begin
-      candidate <= local_entry[local_read_pointer];
-      candidate_remote <= 1'b0;
+      head <= local_entry[local_read_pointer];
+      head_remote <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_moves) begin
+      candidate <= head;
+      candidate_remote <= head_remote;
+    end
+  end
+
+  // DROP RULE
+
+  // The stale flag is registered, so it is worked out from the grid
+  // position of the cycle before its use and the late limit is one cycle
+  // early. The age step at the period boundary needs no correction, since a
+  // block of age 3 at cycle 575 is of age 4 and not yet late at cycle 0.
+  logic [5:0] recent_block [5];    // P to P-4, mod 40
+  logic       late;
+  logic       head_fresh;
+  logic       candidate_fresh;
+
+  assign recent_block[0] = grid_block;
+
+  for (genvar age = 1; age < 5; age++) begin : g_recent
+    assign recent_block[age] = (grid_block < 6'(age)) ? grid_block + 6'(40 - age) : grid_block - 6'(age);
+  end
+
+  assign late = grid_cycle >= DROP_CYCLE - 10'd1;
+
+  always_comb begin
+    head_fresh = 1'b0;
+    candidate_fresh = 1'b0;
+    for (int age = 0; age < 5; age++) begin
+      head_fresh |= (head.block == recent_block[age]) & ((age < 4) | ~late);
+      candidate_fresh |= (candidate.block == recent_block[age]) & ((age < 4) | ~late);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_stale <= head_moves ? ~head_fresh : ~candidate_fresh;
   end
 
   always_ff @(posedge clk) begin
@@ -300,57 +344,94 @@ module row_store (
       drop <= candidate_drop;
   end
 
-  // READ-MODIFY-WRITE ENGINE
+  // READ-MODIFY-WRITE PIPELINE
 
-  logic [1:0]  operation_bank;
-  logic [7:0]  operation_address;
-  logic [2:0]  operation_lane;
-  logic [7:0]  operation_value;
+  // An issued write-back reads its bank in the read stage, registers the
+  // word in the data stage and writes it back in the write stage, so up to
+  // three are in flight. A candidate waits while the write-back two stages
+  // ahead uses the same bank, because that write would fall into this read's
+  // cycle. A candidate for the word of the write-back one stage ahead issues
+  // at once and takes the word from that one's write in its data stage,
+  // because the bank still holds the old word when it is read.
+  typedef struct packed {
+    logic [1:0] bank;
+    logic [7:0] address;
+    logic [2:0] lane;
+    logic [7:0] value;
+  } operation_t;
+
+  operation_t  read_op;
+  operation_t  data_op;
+  operation_t  write_op;
+  logic        same_word;          // candidate on the word of the previous candidate
+  logic        read_valid;
+  logic        data_valid;
+  logic        write_valid;
+  logic        read_forward;
+  logic        data_forward;
   logic        engine_data_clk;
   logic [63:0] engine_read_data;
   logic [63:0] engine_write_data;
   logic        engine_write;
 
+  assign bank_busy = data_valid & (data_op.bank == candidate.column[4:3]);
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      read_stage <= 1'b0;
-      data_stage <= 1'b0;
-      write_stage <= 1'b0;
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      read_stage <= candidate_issue;
-      data_stage <= read_stage;
-      write_stage <= data_stage;
+      read_valid <= candidate_issue;
+      data_valid <= read_valid;
+      write_valid <= data_valid;
     end
   end
 
-  // one operation in flight, so these hold from issue to write
+  // The write-back in the read stage was the candidate of the cycle before,
+  // and the head moved up behind it, so the word comparison is made a cycle
+  // early between head and candidate.
   always_ff @(posedge clk) begin
-    if (candidate_issue) begin
-      operation_bank <= {candidate.column[4], candidate.column[3]};
-      operation_address <= word_address(candidate.block, candidate.index, candidate.column[6:5]);
-      operation_lane <= candidate.column[2:0];
-      operation_value <= candidate.value;
-    end
+    same_word <= {head.block, head.index, head.column[6:3]} == {candidate.block, candidate.index, candidate.column[6:3]};
+  end
+
+  always_ff @(posedge clk) begin
+    read_forward <= candidate_issue & read_valid & same_word;
+    data_forward <= read_forward;
+  end
+
+  always_ff @(posedge clk) begin
+    read_op <= '{bank: candidate.column[4:3],
+                 address: word_address(candidate.block, candidate.index, candidate.column[6:5]),
+                 lane: candidate.column[2:0],
+                 value: candidate.value};
+    data_op <= read_op;
+    write_op <= data_op;
   end
 
   clock_gate u_engine_gate (
     .clk       (clk),
-    .enable    (data_stage),
+    .enable    (data_valid),
     .test_mode (test_mode),
     .gated_clk (engine_data_clk)
   );
 
   always_ff @(posedge engine_data_clk) begin
-    engine_read_data <= bank_read_data[operation_bank];
+    if (data_forward)
+      engine_read_data <= engine_write_data;
+    else
+      engine_read_data <= bank_read_data[data_op.bank];
   end
 
-  assign engine_write_data = engine_read_data ^ (64'(operation_value) << {operation_lane, 3'b000});
-  assign engine_write = write_stage & ~flush;
+  assign engine_write_data = engine_read_data ^ (64'(write_op.value) << {write_op.lane, 3'b000});
+  assign engine_write = write_valid & ~flush;
 
   // BANKS
 
   logic [3:0] ingest_use;
   logic [3:0] egress_use;
+  logic [3:0] engine_read;
+  logic [3:0] engine_update;
   logic [3:0] engine_use;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -363,17 +444,21 @@ module row_store (
 
     assign ingest_use[bank] = ingest_write & (ingest_odd == ODD);
     assign egress_use[bank] = ing_own & (ing_beat[0] == ODD);
-    assign engine_use[bank] = (read_stage | engine_write) & (operation_bank == 2'(bank));
+    assign engine_read[bank] = read_valid & (read_op.bank == 2'(bank));
+    assign engine_update[bank] = engine_write & (write_op.bank == 2'(bank));
+    assign engine_use[bank] = engine_read[bank] | engine_update[bank];
     assign enable = ingest_use[bank] | egress_use[bank] | engine_use[bank];
-    assign write = ingest_use[bank] | (~egress_use[bank] & engine_write & (operation_bank == 2'(bank)));
+    assign write = ingest_use[bank] | (~egress_use[bank] & engine_update[bank]);
 
     always_comb begin
       if (ingest_use[bank])
         address = ingest_address;
       else if (egress_use[bank])
         address = beat_address;
+      else if (engine_read[bank])
+        address = read_op.address;
       else
-        address = operation_address;
+        address = write_op.address;
     end
 
     assign write_data = ingest_use[bank] ? ingest_data[64*HIGH +: 64] : engine_write_data;
@@ -391,14 +476,36 @@ module row_store (
   // CHECKS
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst)
+      check_armed <= 1'b1;
+  end
   int own_offset;
 
   assign own_offset = (int'(grid_cycle) + 576 - 6 * int'(part_id)) % 36;
 
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (check_armed && !rst && !flush) begin
       assert ((engine_use & (ingest_use | egress_use)) == 4'b0000)
         else $error("row_store: write-back engine on a bank that ingest or egress uses (%b %b %b)", engine_use, ingest_use, egress_use);
+      assert ((engine_read & engine_update) == 4'b0000)
+        else $error("row_store: write-back read and write on bank %b in one cycle", engine_read & engine_update);
+      assert (engine_use == 4'b0000 || (own_offset >= 8 && own_offset <= 33))
+        else $error("row_store: write-back engine at row phase %0d, outside 8 to 33", own_offset);
+      assert (!(read_valid && data_valid && read_op.bank == data_op.bank && read_op.address == data_op.address) || read_forward)
+        else $error("row_store: write-back reads bank %0d word %0d before the update ahead of it is written", read_op.bank, read_op.address);
+      assert (!read_forward || (read_valid && data_valid && read_op.bank == data_op.bank && read_op.address == data_op.address))
+        else $error("row_store: write-back forwarded from another word");
       assert (!row_start || own_offset == 0)
         else $error("row_store: own row starts at grid cycle %0d, off the phase of partition %0d", grid_cycle, part_id);
     end

@@ -241,8 +241,22 @@ module syndrome_engine
   // CHECKS
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst)
+      check_armed <= 1'b1;
+  end
+  always_ff @(posedge clk) begin
+    if (check_armed && !rst && !flush) begin
       assert (!(row_pending && !row_take && ing_own && ing_beat == 3'd0))
         else $error("syndrome_engine: row syndrome overwritten before it was sent");
       assert (!(drain_active && grid_cycle == DRAIN_DEADLINE))

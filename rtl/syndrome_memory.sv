@@ -51,39 +51,39 @@ module syndrome_memory
 
   // STAGE A: FRAME ARBITER AND READ
 
+  // Slot 1 serves a waiting own update and slot 2 a waiting engine update
+  // ahead of messages. A message stream that never pauses would otherwise
+  // hold off both of them indefinitely.
   logic        pass_slot;
+  logic        own_slot;
+  logic        engine_slot;
+  logic        message_pick;
+  logic        own_pick;
+  logic        engine_pick;
   logic        read_grant;
   logic        stage_a_valid;
   logic [6:0]  stage_a_address;
   logic [63:0] stage_a_delta;
 
   assign pass_slot = grid_cycle[2:0] == 3'd0;
+  assign own_slot = grid_cycle[2:0] == 3'd1;
+  assign engine_slot = grid_cycle[2:0] == 3'd2;
+
+  assign message_pick = ~pass_slot & msg_valid & ~(own_slot & own_valid) & ~(engine_slot & eng_valid);
+  assign own_pick = ~pass_slot & own_valid & (own_slot | (~msg_valid & ~(engine_slot & eng_valid)));
+  assign engine_pick = ~pass_slot & eng_valid & (engine_slot | (~msg_valid & ~own_valid));
+
   assign read_grant = pass_slot & rd_valid & ~flush;
-  assign msg_grant = ~pass_slot & msg_valid & ~flush;
-  assign own_grant = ~pass_slot & ~msg_valid & own_valid & ~flush;
-  assign eng_grant = ~pass_slot & ~msg_valid & ~own_valid & eng_valid & ~flush;
+  assign msg_grant = message_pick & ~flush;
+  assign own_grant = own_pick & ~flush;
+  assign eng_grant = engine_pick & ~flush;
   assign stage_a_valid = read_grant | msg_grant | own_grant | eng_grant;
 
-  always_comb begin
-    if (pass_slot)
-      stage_a_address = rd_addr;
-    else if (msg_valid)
-      stage_a_address = msg_addr;
-    else if (own_valid)
-      stage_a_address = own_addr;
-    else
-      stage_a_address = eng_addr;
-  end
-
   // a message carries its power vector here and its value alongside
-  always_comb begin
-    if (msg_valid)
-      stage_a_delta = POWER_TABLE[msg_exponent];
-    else if (own_valid)
-      stage_a_delta = own_delta;
-    else
-      stage_a_delta = eng_delta;
-  end
+  assign stage_a_address = ({7{pass_slot}} & rd_addr) | ({7{message_pick}} & msg_addr)
+                         | ({7{own_pick}} & own_addr) | ({7{engine_pick}} & eng_addr);
+  assign stage_a_delta = ({64{message_pick}} & POWER_TABLE[msg_exponent]) | ({64{own_pick}} & own_delta)
+                       | ({64{engine_pick}} & eng_delta);
 
   // STAGE B: READ DATA AND FORWARDING
 
@@ -222,16 +222,33 @@ module syndrome_memory
   // CHECKS
 
 `ifndef SYNTHESIS
-  logic       message_refused;
+  // The checks start once the reset has been seen after the first eight
+  // cycles, in which the reset pipeline still holds its power-up state.
+  int unsigned check_settle;
+  logic check_armed;
+
+  initial check_settle = 0;
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_settle < 8)
+      check_settle <= check_settle + 1;
+    else if (rst)
+      check_armed <= 1'b1;
+  end
+  logic [1:0] message_refusals;    // consecutive cycles, up to 3
   logic [1:0] message_pending;
   logic [6:0] message_address [2];
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      message_refused <= 1'b0;
+      message_refusals <= 2'd0;
       message_pending <= 2'b00;
     end else begin
-      message_refused <= msg_valid & ~msg_grant;
+      if (msg_valid & ~msg_grant)
+        message_refusals <= (message_refusals == 2'd3) ? 2'd3 : message_refusals + 2'd1;
+      else
+        message_refusals <= 2'd0;
       message_pending <= {message_pending[0], msg_grant};
       message_address[1] <= message_address[0];
       message_address[0] <= msg_addr;
@@ -239,11 +256,13 @@ module syndrome_memory
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && !flush) begin
+    if (check_armed && !rst && !flush) begin
       assert (!rd_valid || pass_slot)
         else $error("syndrome_memory: pass read outside frame slot 0 (grid cycle %0d)", grid_cycle);
-      assert (!(message_refused && msg_valid && !msg_grant))
-        else $error("syndrome_memory: message refused in two consecutive cycles");
+      assert (!(msg_valid && !msg_grant && grid_cycle[2:0] >= 3'd3))
+        else $error("syndrome_memory: message refused in frame slot %0d", grid_cycle[2:0]);
+      assert (!(msg_valid && !msg_grant && message_refusals == 2'd3))
+        else $error("syndrome_memory: message refused four cycles in a row");
       assert (!message_pending[1] || (stage_c_write && stage_c_address == message_address[1]))
         else $error("syndrome_memory: message update not written two cycles after its grant");
     end

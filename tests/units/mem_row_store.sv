@@ -5,6 +5,8 @@ module mem_row_store_tb;
   localparam int PERIODS = 24;
   localparam int PERIOD = 576;
   localparam int SETTLE = 2 * PERIOD;
+  localparam int BURST_LIMIT = 200;
+  localparam int PAIRS = 8;
 
   logic clk = 1'b0;
 
@@ -77,6 +79,112 @@ module mem_row_store_tb;
   int         remote_full = 0;
   int         local_full = 0;
   bit         drops_exact;
+
+  // DIRECTED WRITE-BACKS
+
+  // Random traffic pauses for each directed set, which starts on an empty
+  // queue and ends when the queue is empty again.
+  typedef enum {BURST_BANKS, BURST_COLUMNS, SAME_WORD} set_kind_t;
+
+  typedef struct {
+    int        period;
+    int        cycle;
+    set_kind_t kind;
+  } directed_set_t;
+
+  directed_set_t plan [$];
+  directed_set_t current_set;
+  writeback_t    directed_remote [$];
+  writeback_t    directed_local [$];
+  bit            directed_pause;
+  bit            directed_running;
+  int            directed_start;
+  int            last_accept;
+  int            bank_bursts = 0;
+  int            column_bursts = 0;
+  int            pairs = 0;
+  int            sets_skipped = 0;
+  int            banks_drain_most = 0;
+  int            columns_drain_most = 0;
+
+  // a block of age 1 or 2 that was received, or -1
+  function automatic int directed_block();
+    int choices [$];
+    for (int age = 1; age <= 2; age++)
+      if (period - age >= 0 && received[(period - age) % 8])
+        choices.push_back(period - age);
+    if (choices.size() == 0)
+      return -1;
+    return choices[$urandom % choices.size()];
+  endfunction
+
+  function automatic writeback_t directed_writeback(int block_period, int index, int column);
+    return '{valid: 1'b1, period: block_period, index: 4'(index), column: 7'(column), value: 8'(1 + $urandom % 255)};
+  endfunction
+
+  // 96 write-backs into two own rows of one block: four bytes of each of the 12 words of each row
+  function automatic bit make_burst(set_kind_t kind);
+    int         block_period;
+    int         rows [2];
+    int         keys [$];
+    writeback_t entries [$];
+    int         order [$];
+    block_period = directed_block();
+    if (block_period < 0)
+      return 1'b0;
+    rows[0] = $urandom % 16;
+    rows[1] = (rows[0] + 1 + $urandom % 15) % 16;
+    for (int row = 0; row < 2; row++) begin
+      for (int word = 0; word < 12; word++) begin
+        int lanes [$];
+        lanes = '{0, 1, 2, 3, 4, 5, 6, 7};
+        lanes.shuffle();
+        for (int slot = 0; slot < 4; slot++) begin
+          int column;
+          int beat;
+          int high;
+          beat = word / 2;
+          high = word % 2;
+          column = 16 * beat + 8 * high + lanes[slot];
+          entries.push_back(directed_writeback(block_period, rows[row], column));
+          // With the banks in turn, consecutive entries change bank every
+          // second entry. In column order they follow the decoders.
+          if (kind == BURST_BANKS)
+            keys.push_back(((slot * 3 + beat / 2) * 4 + (beat % 2) * 2 + high) * 2 + row);
+          else
+            keys.push_back(column * 2 + row);
+        end
+      end
+    end
+    for (int entry = 0; entry < entries.size(); entry++)
+      order.push_back(entry);
+    order.sort() with (keys[item]);
+    foreach (order[position])
+      directed_remote.push_back(entries[order[position]]);
+    return 1'b1;
+  endfunction
+
+  // two write-backs to one word, back to back on the remote queue or side by side on both
+  function automatic bit make_pairs();
+    int block_period;
+    block_period = directed_block();
+    if (block_period < 0)
+      return 1'b0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      int index;
+      int column;
+      int other;
+      index = $urandom % 16;
+      column = $urandom % 96;
+      other = (pair % 2 == 0) ? column : (column & ~7) | ((column + 1 + $urandom % 7) & 7);
+      directed_remote.push_back(directed_writeback(block_period, index, column));
+      if (pair % 4 == 3)
+        directed_local.push_back(directed_writeback(block_period, index, other));
+      else
+        directed_remote.push_back(directed_writeback(block_period, index, other));
+    end
+    return 1'b1;
+  endfunction
 
   function automatic void fail(string text);
     errors++;
@@ -171,6 +279,18 @@ module mem_row_store_tb;
       flush_period = 8 + ($urandom % 10);
       flush_cycle = $urandom % PERIOD;
       flush_left = 0;
+      directed_pause = 1'b0;
+      directed_running = 1'b0;
+      directed_remote.delete();
+      directed_local.delete();
+      last_accept = 0;
+      plan.delete();
+      for (int event_period = 2; event_period < 22; event_period++) begin
+        if (event_period >= 7 && event_period < 18)
+          continue;
+        plan.push_back('{period: event_period, cycle: $urandom % 300,
+                         kind: (event_period % 4 == 3) ? BURST_COLUMNS : (event_period % 2 == 0) ? BURST_BANKS : SAME_WORD});
+      end
       repeat (10) @(negedge clk);
       rst = 1'b0;
 
@@ -241,8 +361,59 @@ module mem_row_store_tb;
         if (flush_left != 0)
           flush_left--;
 
+        // directed sets
+        if (!directed_pause && plan.size() != 0 && cycle >= plan[0].period * PERIOD + plan[0].cycle)
+          directed_pause = 1'b1;
+        if (directed_running && flush) begin
+          directed_remote.delete();
+          directed_local.delete();
+          directed_running = 1'b0;
+          directed_pause = 1'b0;
+          sets_skipped++;
+        end
+        if (directed_pause && !directed_running && !flush && !remote.valid && !local_source.valid
+            && cycle >= last_accept + 2 && wbq_level == 6'd0) begin
+          bit made;
+          current_set = plan.pop_front();
+          made = (current_set.kind == SAME_WORD) ? make_pairs() : make_burst(current_set.kind);
+          if (made) begin
+            directed_running = 1'b1;
+            directed_start = cycle;
+          end else begin
+            directed_pause = 1'b0;
+            sets_skipped++;
+          end
+        end
+        if (directed_running) begin
+          if (!remote.valid && directed_remote.size() != 0)
+            remote = directed_remote.pop_front();
+          if (!local_source.valid && directed_local.size() != 0)
+            local_source = directed_local.pop_front();
+          if (directed_remote.size() == 0 && directed_local.size() == 0 && !remote.valid && !local_source.valid
+              && cycle >= last_accept + 2 && wbq_level == 6'd0) begin
+            // the level lags the last issue by two cycles, and the write follows one cycle later
+            int drain;
+            drain = cycle + 1 - directed_start;
+            if (current_set.kind == SAME_WORD) begin
+              pairs += PAIRS;
+            end else begin
+              if (current_set.kind == BURST_BANKS) begin
+                bank_bursts++;
+                banks_drain_most = (drain > banks_drain_most) ? drain : banks_drain_most;
+                if (drain > BURST_LIMIT)
+                  fail($sformatf("burst of 96 write-backs took %0d cycles", drain));
+              end else begin
+                column_bursts++;
+                columns_drain_most = (drain > columns_drain_most) ? drain : columns_drain_most;
+              end
+            end
+            directed_running = 1'b0;
+            directed_pause = 1'b0;
+          end
+        end
+
         // write-backs
-        if (period < PERIODS) begin
+        if (period < PERIODS && !directed_pause) begin
           generate_writeback(remote, remote_load);
           generate_writeback(local_source, local_load);
         end
@@ -262,10 +433,14 @@ module mem_row_store_tb;
           remote_full++;
         if (!lwb_ready && !flush)
           local_full++;
-        if (rwb_valid && rwb_ready)
+        if (rwb_valid && rwb_ready) begin
           accept(remote);
-        if (lwb_valid && lwb_ready)
+          last_accept = cycle;
+        end
+        if (lwb_valid && lwb_ready) begin
           accept(local_source);
+          last_accept = cycle;
+        end
 
         @(negedge clk);
       end
@@ -281,9 +456,12 @@ module mem_row_store_tb;
 
     if (remote_full == 0 || local_full == 0)
       fail("a write-back queue never filled");
+    if (bank_bursts < 12 || column_bursts < 4 || pairs < 8 * PAIRS)
+      fail($sformatf("only %0d and %0d bursts and %0d same-word pairs ran, %0d sets skipped", bank_bursts, column_bursts, pairs, sets_skipped));
     if (errors != 0)
       $fatal(1, "mem_row_store: FAIL, %0d errors", errors);
-    $display("mem_row_store: PASS, %0d beats compared, %0d write-backs applied, %0d cycles with a full queue", beats_compared, applied, remote_full + local_full);
+    $display("mem_row_store: PASS, %0d beats compared, %0d write-backs applied, %0d cycles with a full queue, bursts of 96 drained in %0d cycles at most with banks in turn (%0d bursts) and %0d in column order (%0d), %0d same-word pairs",
+             beats_compared, applied, remote_full + local_full, banks_drain_most, bank_bursts, columns_drain_most, column_bursts, pairs);
     $finish;
   end
 

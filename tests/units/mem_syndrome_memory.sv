@@ -86,6 +86,13 @@ module mem_syndrome_memory_tb;
   int             own_load;
   int             engine_load;
   int             flush_left;
+  int             own_wait = 0;
+  int             engine_wait = 0;
+  int             message_wait = 0;
+  int             own_wait_most = 0;
+  int             engine_wait_most = 0;
+  int             saturated_cycles = 0;
+  bit             saturated;
 
   function automatic logic [6:0] pick_address();
     if (($urandom % 4) != 0)
@@ -112,6 +119,15 @@ module mem_syndrome_memory_tb;
     errors++;
     if (errors <= 10)
       $display("mem_syndrome_memory: cycle %0d: %s", cycle, text);
+  endtask
+
+  task automatic expect_grants(bit message, bit own_update, bit engine_update);
+    if (msg_grant !== (message && !flush))
+      fail("msg_grant wrong");
+    if (own_grant !== (own_update && !flush))
+      fail("own_grant wrong");
+    if (eng_grant !== (engine_update && !flush))
+      fail("eng_grant wrong");
   endtask
 
   // RUN
@@ -172,6 +188,14 @@ module mem_syndrome_memory_tb;
         own_load = $urandom % 60;
         engine_load = $urandom % 80;
       end
+
+      // a message every cycle, with own and engine updates always waiting
+      saturated = grid_cycle >= 10'd128 && grid_cycle < 10'd320;
+      if (saturated) begin
+        message_load = 100;
+        own_load = 100;
+        engine_load = 100;
+      end
       if (grid_cycle == 10'd0) begin
         for (int entry = 0; entry < 16; entry++)
           golden[{grid_block[2:0], 4'(entry)}] = '0;
@@ -205,12 +229,41 @@ module mem_syndrome_memory_tb;
 
       // grants of this cycle
       #0.1;
-      if (msg_grant !== (msg_valid && grid_cycle[2:0] != 3'd0 && !flush))
-        fail("msg_grant wrong");
-      if (own_grant !== (own_valid && !msg_valid && grid_cycle[2:0] != 3'd0 && !flush))
-        fail("own_grant wrong");
-      if (eng_grant !== (eng_valid && !own_valid && !msg_valid && grid_cycle[2:0] != 3'd0 && !flush))
-        fail("eng_grant wrong");
+      case (grid_cycle[2:0])
+        3'd0: begin
+          expect_grants(1'b0, 1'b0, 1'b0);
+        end
+        3'd1: begin
+          expect_grants(msg_valid && !own_valid, own_valid, eng_valid && !own_valid && !msg_valid);
+        end
+        3'd2: begin
+          expect_grants(msg_valid && !eng_valid, own_valid && !eng_valid && !msg_valid, eng_valid);
+        end
+        default: begin
+          expect_grants(msg_valid, own_valid && !msg_valid, eng_valid && !own_valid && !msg_valid);
+        end
+      endcase
+
+      // waits, counted in cycles that offer the request
+      if (flush) begin
+        own_wait = 0;
+        engine_wait = 0;
+        message_wait = 0;
+      end else begin
+        own_wait = own_grant ? 0 : own_wait + int'(own_valid);
+        engine_wait = eng_grant ? 0 : engine_wait + int'(eng_valid);
+        message_wait = (msg_valid && !msg_grant) ? message_wait + 1 : 0;
+      end
+      if (own_wait >= 8)
+        fail($sformatf("own update refused %0d times", own_wait));
+      if (engine_wait >= 8)
+        fail($sformatf("engine update refused %0d times", engine_wait));
+      if (message_wait > 3)
+        fail($sformatf("message refused %0d cycles in a row", message_wait));
+      own_wait_most = (own_wait > own_wait_most) ? own_wait : own_wait_most;
+      engine_wait_most = (engine_wait > engine_wait_most) ? engine_wait : engine_wait_most;
+      if (saturated && msg_valid && own_valid && eng_valid)
+        saturated_cycles++;
       if (rd_valid && !flush)
         reads.push_back('{due: cycle + 2, address: rd_addr, value: golden[rd_addr]});
       if (msg_grant) begin
@@ -238,9 +291,14 @@ module mem_syndrome_memory_tb;
 
     if (compared < 1000)
       fail($sformatf("only %0d reads compared", compared));
+    if (saturated_cycles < 1000)
+      fail($sformatf("only %0d cycles with all three sources waiting", saturated_cycles));
+    if (own_wait_most != 7 || engine_wait_most != 7)
+      fail($sformatf("longest waits %0d (own) and %0d (engine), expected 7 under saturation", own_wait_most, engine_wait_most));
     if (errors != 0)
       $fatal(1, "mem_syndrome_memory: FAIL, %0d errors", errors);
-    $display("mem_syndrome_memory: PASS, %0d reads compared, %0d updates, %0d flushes", compared, updates, flushes);
+    $display("mem_syndrome_memory: PASS, %0d reads compared, %0d updates, %0d flushes, %0d saturated cycles, longest own and engine waits %0d and %0d",
+             compared, updates, flushes, saturated_cycles, own_wait_most, engine_wait_most);
     $finish;
   end
 

@@ -1,0 +1,1095 @@
+// Self-checking top-level testbench of the staircase decoder.
+
+`timescale 1ns/1ps
+
+module staircase_tb;
+
+  // CONSTANTS
+  localparam int BLOCK_BEATS = 576;
+  localparam int LATENCY = 2889;
+  localparam int PAIR_DECODES = 384;             // four passes of 96 codewords
+  localparam int WRITE_BACK_ENTRIES = 32;
+  localparam int CASE_DEPTH = 1 << 16;
+  localparam int MOST_PERIODS = 256;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RELEASE_CYCLE = 5;         // first cycle that counts, after the one in which rst_n rises
+  localparam int MGMT_RESET_CYCLES = 4;
+  localparam int TRANSFER_TIMEOUT = 400;         // mgmt_clk cycles
+  localparam int REPORT_LIMIT = 8;
+  localparam int RESET_WHILE_LEAVING = 400;      // cycles after the first block starts to leave
+  localparam int RESET_WHILE_ARRIVING = 1252;    // cycles after the first block starts to arrive
+  localparam int PHASES = 2;
+  localparam real MGMT_PERIOD_NS = 5.0;
+  localparam real PHASE_STEP_NS = 0.5;
+  localparam logic [129:0] END_OF_CASE = '1;
+
+  // Counters are sampled between the last read of pass 2 (local cycle 176) and the first of
+  // pass 3 (216), so that the crossing's few cycles of jitter cannot move a read across a sample.
+  localparam int COUNTER_SAMPLE_CYCLE = 190;
+  localparam int STRESS_SAMPLE_CYCLE = 300;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_SCRATCH = 8'h08;
+  localparam logic [7:0] ADDR_COUNTERS = 8'h10;
+  localparam logic [31:0] ID_VALUE = 32'h5CA1_2024;
+
+  localparam int COUNTERS = 11;
+  localparam int BLOCKS = 0;
+  localparam int DECODED = 1;
+  localparam int CORRECTED = 2;
+  localparam int FAILED = 3;
+  localparam int SYMBOLS = 4;
+  localparam int STALLS = 5;
+  localparam int LATE = 6;
+  localparam int SKIPPED = 7;
+  localparam int DROPPED = 8;
+  localparam int ALIGN_LOST = 9;
+  localparam int WBQ_HIGH = 10;
+
+  typedef logic [31:0] counter_values_t [COUNTERS];
+
+  string counter_name [COUNTERS] = '{"BLOCKS", "DECODED", "CORRECTED", "FAILED", "SYMBOLS", "STALLS",
+                                     "LATE", "SKIPPED", "DROPPED", "ALIGN_LOST", "WBQ_HIGH"};
+  string test_names [7] = '{"workload", "errors", "align", "overload", "reset_core", "reset_both",
+                            "reset_transfer"};
+
+  // DESIGN PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         mgmt_clk = 1'b0;
+  logic         mgmt_rst_n = 1'b0;
+  logic         in_valid;
+  logic         in_start;
+  logic [127:0] in_data;
+  logic         out_valid;
+  logic         out_start;
+  logic [127:0] out_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [6:0]   scan_out;
+
+  staircase_decoder dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .in_valid   (in_valid),
+    .in_start   (in_start),
+    .in_data    (in_data),
+    .out_valid  (out_valid),
+    .out_start  (out_start),
+    .out_data   (out_data),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (7'd0),
+    .scan_out   (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string case_root;
+  real   period_ns;
+  real   delta_ns;                               // drive point after a clk edge
+  real   mgmt_phase_ns;
+  real   mgmt_delta_ns;                          // reset point after a mgmt_clk edge
+  real   mgmt_drive_ns;                          // host drive and sample point after a mgmt_clk edge
+  real   mgmt_stretch_ns;
+  int    failures;
+  longint edge_count;
+
+  // CASE DATA
+  logic [129:0] stimulus [CASE_DEPTH];
+  logic [129:0] expected [CASE_DEPTH];
+  int  input_lines;
+  int  expected_lines;
+  int  case_lines;
+  int  block_start_line [$];
+  longint info_decodes;
+  longint info_corrections;
+  longint info_symbols;
+  longint info_failures;
+  longint info_losses;
+
+  // PLAYER STATE
+  bit  replay_on;
+  int  replay_wait;
+  int  replay_line;
+  bit  compare_on;
+  bit  quiet_on;
+  int  compare_line;
+
+  // OUTPUT CHECK RESULTS
+  int  mismatches;
+  int  judged_mismatches;
+  int  hard_mismatches;
+  bit  data_mismatch_period [MOST_PERIODS];
+
+  // ALIGNMENT MODEL
+  bit  model_aligned;
+  bit  model_in_block;
+  bit  model_last_full;
+  int  model_hold;
+  int  model_grid;
+  int  model_blocks;
+  int  model_losses;
+  int  model_pairs;
+
+  // LATENCY MONITOR
+  longint start_edges [$];
+  int  latency_count;
+  int  latency_min;
+  int  latency_max;
+  int  latency_orphans;
+
+  // REGISTER PORT MONITOR
+  bit  host_drops_on_reset;
+  real req_rise_ns;
+  real ack_fall_ns;
+
+  // CLOCKS
+  task automatic run_core_clock();
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  endtask
+
+  // A stretched low phase moves mgmt_clk against clk without a short pulse.
+  task automatic run_mgmt_clock();
+    #(mgmt_phase_ns);
+    forever begin
+      mgmt_clk = 1'b1;
+      #(MGMT_PERIOD_NS / 2.0);
+      mgmt_clk = 1'b0;
+      #(MGMT_PERIOD_NS / 2.0 + mgmt_stretch_ns);
+      mgmt_stretch_ns = 0.0;
+    end
+  endtask
+
+  // FAILURES
+  function automatic void fail(input string message);
+    failures++;
+    $error("%s", message);
+  endfunction
+
+  // CASE LOADING
+  task automatic load_info(input string path);
+    int file;
+    int fields;
+    string line;
+    string key;
+    longint value;
+    info_decodes = -1;
+    info_corrections = -1;
+    info_symbols = -1;
+    info_failures = -1;
+    info_losses = -1;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      fields = $sscanf(line, "%s %d", key, value);
+      if (fields == 2) begin
+        case (key)
+          "decodes_expected": info_decodes = value;
+          "corrections_expected": info_corrections = value;
+          "symbols_corrected_expected": info_symbols = value;
+          "failures_expected": info_failures = value;
+          "alignment_losses_expected": info_losses = value;
+          default: ;
+        endcase
+      end
+    end
+    $fclose(file);
+    if (info_decodes < 0 || info_corrections < 0 || info_symbols < 0 || info_failures < 0 || info_losses < 0)
+      fail($sformatf("%s lacks an expected count", path));
+  endtask
+
+  // The files carry no line count, so the arrays are filled with a value that no line holds
+  // (valid, start and all data ones) and the case ends at its first appearance.
+  task automatic load_case(input string name);
+    string folder;
+    folder = {case_root, "/", name};
+    for (int line = 0; line < CASE_DEPTH; line++) begin
+      stimulus[line] = END_OF_CASE;
+      expected[line] = END_OF_CASE;
+    end
+    $readmemh({folder, "/input.hex"}, stimulus);
+    $readmemh({folder, "/expected.hex"}, expected);
+    input_lines = 0;
+    while (input_lines < CASE_DEPTH && stimulus[input_lines] !== END_OF_CASE)
+      input_lines++;
+    expected_lines = 0;
+    while (expected_lines < CASE_DEPTH && expected[expected_lines] !== END_OF_CASE)
+      expected_lines++;
+    case_lines = expected_lines > input_lines ? expected_lines : input_lines;
+    if (input_lines == 0 || expected_lines == 0 || case_lines >= CASE_DEPTH)
+      fail($sformatf("case %s: %0d input and %0d expected lines", name, input_lines, expected_lines));
+    if (expected_lines < input_lines + LATENCY)
+      fail($sformatf("case %s: expected lines end before the last input beat leaves", name));
+    block_start_line.delete();
+    for (int line = 0; line < input_lines; line++) begin
+      if (stimulus[line][129] === 1'b1 && stimulus[line][128] === 1'b1)
+        block_start_line.push_back(line);
+    end
+    if (block_start_line.size() == 0)
+      fail($sformatf("case %s holds no block", name));
+    load_info({folder, "/info.txt"});
+    $display("case %s: %0d input lines, %0d expected lines, %0d block starts", name, input_lines, expected_lines,
+             block_start_line.size());
+  endtask
+
+  // PLAYER AND OUTPUT CHECK
+  function automatic void record_mismatch(input int line, input logic [129:0] seen);
+    logic [129:0] want;
+    int source;
+    int period;
+    want = expected[line];
+    mismatches++;
+    source = line - LATENCY;
+    period = -1;
+    if (block_start_line.size() != 0 && source >= block_start_line[0])
+      period = (source - block_start_line[0]) / BLOCK_BEATS;
+    if (seen[129:128] !== want[129:128] || period < 0 || period >= MOST_PERIODS)
+      hard_mismatches++;
+    else
+      data_mismatch_period[period] = 1'b1;
+    if (mismatches <= REPORT_LIMIT) begin
+      $display("MISMATCH line %0d, block of period %0d: expected valid %b start %b data %h", line, period,
+               want[129], want[128], want[127:0]);
+      $display("MISMATCH line %0d, block of period %0d: seen     valid %b start %b data %h", line, period,
+               seen[129], seen[128], seen[127:0]);
+    end
+  endfunction
+
+  function automatic void check_quiet();
+    if ({out_valid, out_start, out_data} !== '0) begin
+      mismatches++;
+      hard_mismatches++;
+      if (mismatches <= REPORT_LIMIT)
+        $display("MISMATCH edge %0d: outputs not idle (valid %b start %b data %h)", edge_count, out_valid,
+                 out_start, out_data);
+    end
+  endfunction
+
+  // Outputs seen at an edge belong to the cycle that ends there, that is to the line driven
+  // at the edge before.
+  always @(posedge clk) begin : PLAYER
+    edge_count <= edge_count + 1;
+    if (compare_line >= 0) begin
+      if ({out_valid, out_start, out_data} !== expected[compare_line])
+        record_mismatch(compare_line, {out_valid, out_start, out_data});
+    end else if (quiet_on) begin
+      check_quiet();
+    end
+
+    compare_line = -1;
+    if (replay_on && replay_wait > 0) begin
+      {in_valid, in_start, in_data} <= '0;
+      replay_wait--;
+    end else if (replay_on && replay_line < case_lines) begin
+      if (replay_line < input_lines)
+        {in_valid, in_start, in_data} <= stimulus[replay_line];
+      else
+        {in_valid, in_start, in_data} <= '0;
+      if (compare_on && replay_line < expected_lines)
+        compare_line = replay_line;
+      replay_line++;
+    end else begin
+      {in_valid, in_start, in_data} <= '0;
+    end
+  end
+
+  // ALIGNMENT MODEL
+  function automatic void model_lose(input bit restart);
+    model_losses++;
+    model_last_full = 1'b0;
+    model_aligned = restart;
+    model_in_block = restart;
+    model_grid = 0;
+  endfunction
+
+  function automatic void model_step(input logic valid, input logic start);
+    if (!model_aligned) begin
+      if (valid && start) begin
+        model_aligned = 1'b1;
+        model_in_block = 1'b1;
+        model_grid = 0;
+      end
+    end else begin
+      model_grid = (model_grid + 1) % BLOCK_BEATS;
+      if (model_grid == 0) begin
+        if (valid && start) begin
+          model_in_block = 1'b1;
+        end else if (!valid && !start) begin
+          model_in_block = 1'b0;
+          model_last_full = 1'b0;
+        end else begin
+          model_lose(1'b0);
+        end
+      end else if (start) begin
+        model_lose(valid);
+      end else if (model_in_block != valid) begin
+        model_lose(1'b0);
+      end
+    end
+    if (model_aligned && model_in_block && model_grid == BLOCK_BEATS - 1) begin
+      model_blocks++;
+      if (model_last_full)
+        model_pairs++;
+      model_last_full = 1'b1;
+    end
+  endfunction
+
+  // Input is ignored up to the cycle in which the core leaves reset.
+  always @(posedge clk) begin : ALIGNMENT
+    if (!rst_n) begin
+      model_aligned = 1'b0;
+      model_in_block = 1'b0;
+      model_last_full = 1'b0;
+      model_grid = 0;
+      model_blocks = 0;
+      model_losses = 0;
+      model_pairs = 0;
+      model_hold = CORE_RELEASE_CYCLE;
+    end else if (model_hold > 0) begin
+      model_hold--;
+    end else begin
+      model_step(in_valid, in_start);
+    end
+  end
+
+  // LATENCY MONITOR
+  always @(posedge clk) begin : LATENCY_MONITOR
+    int latency;
+    if (!rst_n) begin
+      start_edges.delete();
+    end else begin
+      if (in_valid === 1'b1 && in_start === 1'b1)
+        start_edges.push_back(edge_count);
+      if (out_valid === 1'b1 && out_start === 1'b1) begin
+        if (start_edges.size() == 0) begin
+          latency_orphans++;
+        end else begin
+          latency = int'(edge_count - start_edges.pop_front());
+          if (latency_count == 0 || latency < latency_min)
+            latency_min = latency;
+          if (latency_count == 0 || latency > latency_max)
+            latency_max = latency;
+          latency_count++;
+        end
+      end
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  always @(posedge reg_req) req_rise_ns = $realtime;
+  always @(negedge reg_ack) ack_fall_ns = $realtime;
+
+  // RESETS
+  // Each reset is held for exactly its minimum length in time, from wherever it is asserted.
+  task automatic core_reset();
+    rst_n = 1'b0;
+    compare_on = 1'b0;
+    quiet_on = 1'b0;
+    #(CORE_RESET_CYCLES * period_ns);
+    if ({out_valid, out_start, out_data} !== '0)
+      fail("outputs not cleared at the end of a core reset of minimum length");
+    quiet_on = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic mgmt_reset();
+    mgmt_rst_n = 1'b0;
+    if (host_drops_on_reset)
+      reg_req = 1'b0;
+    #(MGMT_RESET_CYCLES * MGMT_PERIOD_NS);
+    if (reg_ack !== 1'b0 || reg_rdata !== '0)
+      fail($sformatf("reg_ack %b reg_rdata %h at the end of a management reset of minimum length", reg_ack, reg_rdata));
+    mgmt_rst_n = 1'b1;
+  endtask
+
+  // REGISTER PORT
+  // The host drives and samples the port a fixed time after each mgmt_clk edge, away from both
+  // clocks' edges. It holds the request through a management reset unless host_drops_on_reset
+  // is set, in which case the transfer is abandoned.
+  task automatic mgmt_step();
+    @(posedge mgmt_clk);
+    #(mgmt_drive_ns);
+  endtask
+
+  task automatic reg_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit completed);
+    int waited;
+    read_data = 'x;
+    completed = 1'b0;
+    if (mgmt_rst_n !== 1'b1)
+      wait (mgmt_rst_n === 1'b1);
+    mgmt_step();
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b before a request to %h", reg_ack, address));
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    waited = 0;
+    forever begin
+      mgmt_step();
+      if (host_drops_on_reset && !mgmt_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      if (++waited >= TRANSFER_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the %s of %h", write ? "write" : "read", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+
+    waited = 0;
+    forever begin
+      mgmt_step();
+      if (reg_ack === 1'b0 || (host_drops_on_reset && !mgmt_rst_n))
+        break;
+      if (++waited >= TRANSFER_TIMEOUT) begin
+        fail($sformatf("reg_ack stays high after the %s of %h", write ? "write" : "read", address));
+        return;
+      end
+    end
+    completed = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit completed;
+    reg_transfer(1'b0, address, '0, value, completed);
+    if (!completed)
+      fail($sformatf("read of %h abandoned", address));
+  endtask
+
+  task automatic reg_write_value(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit completed;
+    reg_transfer(1'b1, address, value, unused, completed);
+    if (!completed)
+      fail($sformatf("write of %h abandoned", address));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input string what);
+    logic [31:0] seen;
+    reg_read(address, seen);
+    if (seen !== value)
+      fail($sformatf("%s: read %h from %h, expected %h", what, seen, address, value));
+  endtask
+
+  task automatic read_counters(output counter_values_t values);
+    for (int index = 0; index < COUNTERS; index++)
+      reg_read(ADDR_COUNTERS + 8'(4 * index), values[index]);
+  endtask
+
+  function automatic void show_counters(input string when, input counter_values_t values);
+    string text;
+    text = {"counters ", when};
+    for (int index = 0; index < COUNTERS; index++)
+      text = {text, $sformatf(" %s=%0d", counter_name[index], values[index])};
+    $display("%s", text);
+  endfunction
+
+  // Checks that hold at the end of any case replayed from a core reset, once decoding has
+  // stopped. The model's counts apply only without skips, drops and losses.
+  function automatic void check_counters(input counter_values_t value);
+    if (value[BLOCKS] != model_blocks)
+      fail($sformatf("BLOCKS %0d, the input held %0d whole blocks", value[BLOCKS], model_blocks));
+    if (value[ALIGN_LOST] != model_losses)
+      fail($sformatf("ALIGN_LOST %0d, the input held %0d losses of alignment", value[ALIGN_LOST], model_losses));
+    if (model_losses == 0 && value[DECODED] + value[SKIPPED] != PAIR_DECODES * model_pairs)
+      fail($sformatf("DECODED %0d and SKIPPED %0d, expected %0d codewords for %0d pairs", value[DECODED],
+                     value[SKIPPED], PAIR_DECODES * model_pairs, model_pairs));
+    if (value[CORRECTED] + value[FAILED] > value[DECODED])
+      fail("CORRECTED and FAILED exceed DECODED");
+    if (value[SYMBOLS] < value[CORRECTED] || value[SYMBOLS] > 4 * value[CORRECTED])
+      fail("SYMBOLS is not between CORRECTED and four times CORRECTED");
+    if (value[WBQ_HIGH] > WRITE_BACK_ENTRIES)
+      fail($sformatf("WBQ_HIGH %0d exceeds the write-back queue", value[WBQ_HIGH]));
+    if (value[SYMBOLS] != 0 && value[WBQ_HIGH] == 0)
+      fail("symbols were corrected but WBQ_HIGH is zero");
+    if (model_losses == 0 && value[SKIPPED] == 0 && value[DROPPED] == 0) begin
+      if (value[DECODED] != info_decodes)
+        fail($sformatf("DECODED %0d, the reference model read %0d", value[DECODED], info_decodes));
+      if (value[CORRECTED] != info_corrections)
+        fail($sformatf("CORRECTED %0d, the reference model applied %0d", value[CORRECTED], info_corrections));
+      if (value[SYMBOLS] != info_symbols)
+        fail($sformatf("SYMBOLS %0d, the reference model corrected %0d", value[SYMBOLS], info_symbols));
+      if (value[FAILED] != info_failures)
+        fail($sformatf("FAILED %0d, the reference model failed %0d", value[FAILED], info_failures));
+    end
+    if (value[ALIGN_LOST] != info_losses)
+      fail($sformatf("ALIGN_LOST %0d, the case states %0d", value[ALIGN_LOST], info_losses));
+  endfunction
+
+  // SEQUENCING
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(delta_ns);
+  endtask
+
+  // Every replay follows a core reset, and its first line goes out in the first cycle in which
+  // the core accepts input.
+  task automatic start_replay();
+    replay_wait = CORE_RELEASE_CYCLE - 1;
+    replay_line = 0;
+    replay_on = 1'b1;
+    compare_on = 1'b1;
+  endtask
+
+  task automatic wait_line(input int line);
+    while (replay_line < line)
+      core_cycles(1);
+  endtask
+
+  // Lines up to the given one are driven and compared. A replay stopped inside a block therefore
+  // ends in a loss of alignment.
+  task automatic stop_replay(input int line);
+    wait_line(line);
+    core_cycles(1);
+    replay_on = 1'b0;
+    compare_on = 1'b0;
+    quiet_on = 1'b0;
+  endtask
+
+  task automatic finish_replay();
+    stop_replay(case_lines);
+  endtask
+
+  // Decoding has stopped four periods after the last input beat.
+  function automatic int settle_line();
+    return input_lines + 4 * BLOCK_BEATS < case_lines ? input_lines + 4 * BLOCK_BEATS : case_lines;
+  endfunction
+
+  // The final counters are read during the idle tail of the case.
+  task automatic finish_case(output counter_values_t values);
+    fork
+      finish_replay();
+      begin
+        wait_line(settle_line());
+        final_counters(values);
+      end
+    join
+  endtask
+
+  function automatic int first_output_line();
+    return block_start_line[0] + LATENCY;
+  endfunction
+
+  function automatic void judge_output(input string what);
+    if (mismatches != judged_mismatches)
+      fail($sformatf("%s: %0d output cycles differ from the reference", what, mismatches - judged_mismatches));
+    judged_mismatches = mismatches;
+  endfunction
+
+  // Bit 0 follows the input, so only the loss flag and the unused bits are checked here.
+  task automatic expect_status_lost(input logic lost, input string what);
+    logic [31:0] seen;
+    reg_read(ADDR_STATUS, seen);
+    if (seen[31:1] !== {30'd0, lost})
+      fail($sformatf("%s: STATUS %h, expected bit 1 %b", what, seen, lost));
+  endtask
+
+  task automatic final_counters(output counter_values_t values);
+    read_counters(values);
+    show_counters("at the end", values);
+    check_counters(values);
+  endtask
+
+  task automatic expect_clean_start();
+    counter_values_t values;
+    expect_reg(ADDR_SCRATCH, '0, "SCRATCH after the core reset");
+    read_counters(values);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (index != BLOCKS && index != DECODED && values[index] !== '0)
+        fail($sformatf("%s is %0d after the core reset", counter_name[index], values[index]));
+    end
+  endtask
+
+  // MANAGEMENT RESET UNDER TRAFFIC
+  task automatic mgmt_reset_checks();
+    logic [31:0] seen;
+    bit completed;
+    reg_write_value(ADDR_SCRATCH, 32'h1234_5678);
+
+    // read abandoned by the host's own reset
+    host_drops_on_reset = 1'b1;
+    fork
+      reg_transfer(1'b0, ADDR_SCRATCH, '0, seen, completed);
+      begin
+        @(posedge reg_req);
+        @(posedge mgmt_clk);
+        #(mgmt_delta_ns);
+        mgmt_reset();
+      end
+    join
+    if (completed && seen !== 32'h1234_5678)
+      fail($sformatf("read across the management reset returned %h", seen));
+    expect_reg(ADDR_ID, ID_VALUE, "ID right after the management reset");
+    expect_reg(ADDR_SCRATCH, 32'h1234_5678, "SCRATCH after the management reset");
+
+    // write held across the reset is repeated
+    host_drops_on_reset = 1'b0;
+    fork
+      reg_transfer(1'b1, ADDR_SCRATCH, 32'h8765_4321, seen, completed);
+      begin
+        @(posedge reg_req);
+        @(posedge mgmt_clk);
+        #(mgmt_delta_ns);
+        mgmt_reset();
+      end
+    join
+    host_drops_on_reset = 1'b1;
+    if (!completed)
+      fail("a write held across the management reset was not served");
+    expect_reg(ADDR_SCRATCH, 32'h8765_4321, "SCRATCH after a write held across the management reset");
+    expect_status_lost(1'b0, "STATUS after the management resets");
+  endtask
+
+  // REGISTER MAP UNDER TRAFFIC
+  task automatic register_checks();
+    logic [31:0] patterns [6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h8000_0001,
+                                   32'h0001_8000};
+    logic [7:0] unmapped [5] = '{8'h0C, 8'h3C, 8'h40, 8'h80, 8'hFC};
+    logic [31:0] early;
+    logic [31:0] later;
+    foreach (patterns[index]) begin
+      reg_write_value(ADDR_SCRATCH, patterns[index]);
+      expect_reg(ADDR_SCRATCH, patterns[index], "SCRATCH");
+    end
+    reg_write_value(ADDR_SCRATCH | 8'h3, 32'h1357_9BDF);
+    expect_reg(ADDR_SCRATCH | 8'h1, 32'h1357_9BDF, "SCRATCH with address bits 1:0 set");
+    expect_reg(ADDR_ID | 8'h2, ID_VALUE, "ID with address bit 1 set");
+    foreach (unmapped[index]) begin
+      reg_write_value(unmapped[index], 32'hFFFF_FFFF);
+      expect_reg(unmapped[index], '0, "unmapped address");
+    end
+    reg_write_value(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write_value(ADDR_COUNTERS + 8'(4 * ALIGN_LOST), 32'h0000_00FF);
+    expect_reg(ADDR_COUNTERS + 8'(4 * ALIGN_LOST), '0, "ALIGN_LOST after a write");
+    expect_reg(ADDR_SCRATCH, 32'h1357_9BDF, "SCRATCH after writes elsewhere");
+    expect_reg(ADDR_STATUS, 32'h0000_0001, "STATUS under traffic");
+    for (int index = BLOCKS; index <= DECODED; index++) begin
+      reg_read(ADDR_COUNTERS + 8'(4 * index), early);
+      reg_read(ADDR_COUNTERS + 8'(4 * index), later);
+      if (later < early)
+        fail($sformatf("%s fell from %0d to %0d", counter_name[index], early, later));
+    end
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    counter_values_t values;
+    logic [31:0] first_decoded;
+    logic [31:0] last_decoded;
+    int first_sample;
+    int last_sample;
+    int periods;
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    if (block_start_line.size() < 6) begin
+      fail("the workload holds too few blocks to fill the window");
+      return;
+    end
+    first_sample = block_start_line[4] + COUNTER_SAMPLE_CYCLE;
+    last_sample = block_start_line[$] + COUNTER_SAMPLE_CYCLE;
+    periods = (last_sample - first_sample) / BLOCK_BEATS;
+    wait_line(first_sample);
+    reg_read(ADDR_COUNTERS + 8'(4 * DECODED), first_decoded);
+    mgmt_reset_checks();
+    wait_line(last_sample);
+    reg_read(ADDR_COUNTERS + 8'(4 * DECODED), last_decoded);
+    finish_case(values);
+
+    judge_output("workload");
+    if (latency_count != block_start_line.size() || latency_orphans != 0)
+      fail($sformatf("%0d blocks left of %0d sent", latency_count, block_start_line.size()));
+    if (latency_min != latency_max)
+      fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+    $display("FIGURE decodes_per_block %0d", (last_decoded - first_decoded) / periods);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // TEST: ERRORS
+  task automatic test_errors();
+    counter_values_t values;
+    counter_values_t again;
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    register_checks();
+    finish_case(values);
+    judge_output("errors");
+    if (values[CORRECTED] == 0 || values[FAILED] == 0)
+      fail("the directed errors left CORRECTED or FAILED at zero");
+
+    read_counters(again);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (again[index] !== values[index])
+        fail($sformatf("%s read %0d, then %0d at rest", counter_name[index], values[index], again[index]));
+    end
+    reg_write_value(ADDR_COUNTERS + 8'(4 * WBQ_HIGH), 32'h0000_1234);
+    expect_reg(ADDR_COUNTERS + 8'(4 * WBQ_HIGH), '0, "WBQ_HIGH after a write");
+    expect_reg(ADDR_SCRATCH, 32'h1357_9BDF, "SCRATCH at the end");
+  endtask
+
+  // TEST: ALIGN
+  task automatic test_align();
+    counter_values_t values;
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    finish_case(values);
+    judge_output("align");
+    if (values[ALIGN_LOST] == 0)
+      fail("the alignment case counted no loss");
+    expect_reg(ADDR_STATUS, {30'd0, 1'b1, model_aligned}, "STATUS after losses of alignment");
+    reg_write_value(ADDR_STATUS, 32'h0000_0001);
+    expect_reg(ADDR_STATUS, {30'd0, 1'b1, model_aligned}, "STATUS after writing bit 0");
+    reg_write_value(ADDR_STATUS, 32'h0000_0002);
+    expect_reg(ADDR_STATUS, {30'd0, 1'b0, model_aligned}, "STATUS after clearing bit 1");
+  endtask
+
+  // TEST: OVERLOAD
+  // Skip and drop counters are sampled once a period. A drop first seen in the sample of period P
+  // concerns block P-4 at the latest, and a skip block P-1 (a pass ended by a third command). One
+  // more block is excused, for a decode that the uncorrected symbols changed, and every later
+  // block must be exact.
+  task automatic test_overload();
+    counter_values_t values;
+    logic [31:0] skipped;
+    logic [31:0] dropped;
+    logic [31:0] previous_skipped;
+    logic [31:0] previous_dropped;
+    int excused;
+    int sample_line;
+    int period;
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    previous_skipped = '0;
+    previous_dropped = '0;
+    excused = -1;
+    period = 0;
+    sample_line = block_start_line[0] + STRESS_SAMPLE_CYCLE;
+    while (sample_line < settle_line()) begin
+      wait_line(sample_line);
+      reg_read(ADDR_COUNTERS + 8'(4 * SKIPPED), skipped);
+      reg_read(ADDR_COUNTERS + 8'(4 * DROPPED), dropped);
+      if (skipped != previous_skipped)
+        excused = period;
+      if (dropped != previous_dropped && period - 3 > excused)
+        excused = period - 3;
+      previous_skipped = skipped;
+      previous_dropped = dropped;
+      period++;
+      sample_line += BLOCK_BEATS;
+    end
+    finish_case(values);
+
+    if (values[SKIPPED] != previous_skipped || values[DROPPED] != previous_dropped)
+      excused = period;
+    if (values[SKIPPED] == 0 && values[DROPPED] == 0) begin
+      judge_output("overload");
+    end else begin
+      $display("overload: %0d codewords skipped, %0d write-backs dropped, blocks up to period %0d excused",
+               values[SKIPPED], values[DROPPED], excused);
+      if (hard_mismatches != 0)
+        fail($sformatf("overload: %0d output cycles differ in valid or start", hard_mismatches));
+      for (int later = excused + 1; later < MOST_PERIODS; later++) begin
+        if (data_mismatch_period[later])
+          fail($sformatf("overload: the block of period %0d differs after the stress", later));
+      end
+      judged_mismatches = mismatches;
+    end
+    $display("FIGURE wbq_high %0d", values[WBQ_HIGH]);
+  endtask
+
+  // TEST: CORE RESET
+  // The access in the first mgmt_clk cycle after rst_n rises reaches the core while its reset
+  // still holds, so it is served after it.
+  task automatic test_reset_core();
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    reg_write_value(ADDR_SCRATCH, 32'h0BAD_F00D);
+
+    wait_line(first_output_line() + RESET_WHILE_LEAVING);
+    core_reset();
+    start_replay();
+    expect_reg(ADDR_SCRATCH, '0, "SCRATCH right after the core reset");
+    expect_reg(ADDR_ID, ID_VALUE, "ID right after the core reset");
+    expect_status_lost(1'b0, "STATUS right after the core reset");
+    expect_clean_start();
+
+    stop_replay(first_output_line() + BLOCK_BEATS + 1);
+    judge_output("reset_core");
+  endtask
+
+  // TEST: BOTH RESETS
+  task automatic test_reset_both();
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID after reset from the initial state");
+    expect_status_lost(1'b0, "STATUS after reset from the initial state");
+    expect_clean_start();
+    reg_write_value(ADDR_SCRATCH, 32'hFACE_B00C);
+
+    wait_line(block_start_line[0] + RESET_WHILE_ARRIVING);
+    fork
+      mgmt_reset();
+    join_none
+    core_reset();
+    start_replay();
+    wait (mgmt_rst_n === 1'b1);
+    expect_reg(ADDR_ID, ID_VALUE, "ID right after both resets");
+    expect_reg(ADDR_SCRATCH, '0, "SCRATCH right after both resets");
+    expect_clean_start();
+
+    stop_replay(first_output_line() + BLOCK_BEATS + 1);
+    judge_output("reset_both");
+  endtask
+
+  // TEST: RESETS DURING A TRANSFER
+  // Every read gets a value of its own, so that a stale or mixed value cannot pass.
+  task automatic sweep_core_reset(input int phase);
+    logic [31:0] value;
+    logic [31:0] seen;
+    bit completed;
+    int span;
+    int old_values;
+    int new_values;
+    expect_reg(ADDR_SCRATCH, 32'h0, "SCRATCH");
+    span = $rtoi((ack_fall_ns - req_rise_ns) / period_ns) + 1;
+    old_values = 0;
+    new_values = 0;
+
+    // read issued during the reset
+    reg_write_value(ADDR_SCRATCH, {8'hC0, 8'(phase), 16'h0});
+    fork
+      core_reset();
+      begin
+        repeat (2) @(posedge clk);
+        reg_transfer(1'b0, ADDR_SCRATCH, '0, seen, completed);
+      end
+    join
+    if (!completed || seen !== '0)
+      fail($sformatf("read issued during a core reset returned %h, not the value after reset", seen));
+
+    // reset started in each cycle of a read
+    for (int start = 0; start <= span; start++) begin
+      value = {8'hC0, 8'(phase), 16'(start + 1)};
+      reg_write_value(ADDR_SCRATCH, value);
+      fork
+        reg_transfer(1'b0, ADDR_SCRATCH, '0, seen, completed);
+        begin
+          @(posedge reg_req);
+          repeat (start) @(posedge clk);
+          #(delta_ns);
+          core_reset();
+        end
+      join
+      if (!completed)
+        fail($sformatf("read with a core reset %0d cycles into it did not complete", start));
+      else if (seen === value)
+        old_values++;
+      else if (seen === '0)
+        new_values++;
+      else
+        fail($sformatf("read with a core reset %0d cycles into it returned %h, neither %h nor 0", start, seen, value));
+    end
+    expect_reg(ADDR_SCRATCH, '0, "SCRATCH after the core reset sweep");
+    $display("core reset sweep, phase %0d: %0d cycles, %0d old values, %0d values after reset", phase, span + 1,
+             old_values, new_values);
+  endtask
+
+  task automatic sweep_mgmt_reset(input int phase, input bit drops);
+    logic [31:0] value;
+    logic [31:0] seen;
+    bit completed;
+    int span;
+    int served;
+    expect_reg(ADDR_SCRATCH, '0, "SCRATCH");
+    span = $rtoi((ack_fall_ns - req_rise_ns) / MGMT_PERIOD_NS) + 1;
+    served = 0;
+    for (int start = 0; start <= span; start++) begin
+      value = {8'hA0 | 8'(drops), 8'(phase), 16'(start + 1)};
+      reg_write_value(ADDR_SCRATCH, value);
+      host_drops_on_reset = drops;
+      fork
+        reg_transfer(1'b0, ADDR_SCRATCH, '0, seen, completed);
+        begin
+          @(posedge reg_req);
+          repeat (start) @(posedge mgmt_clk);
+          #(mgmt_delta_ns);
+          mgmt_reset();
+        end
+      join
+      host_drops_on_reset = 1'b1;
+      if (completed) begin
+        served++;
+        if (seen !== value)
+          fail($sformatf("read with a management reset %0d cycles into it returned %h, not %h", start, seen, value));
+      end else if (!drops) begin
+        fail($sformatf("read held across a management reset %0d cycles into it was not served", start));
+      end
+      expect_reg(ADDR_SCRATCH, value, "SCRATCH right after a management reset");
+    end
+    reg_write_value(ADDR_SCRATCH, 32'h0);
+    $display("management reset sweep, phase %0d, request %s: %0d cycles, %0d reads served", phase,
+             drops ? "dropped" : "held", span + 1, served);
+  endtask
+
+  task automatic test_reset_transfer();
+    counter_values_t values;
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_STATUS, '0, "STATUS after reset");
+    read_counters(values);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (values[index] !== '0)
+        fail($sformatf("%s is %h after reset", counter_name[index], values[index]));
+    end
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (phase != 0) begin
+        mgmt_stretch_ns = PHASE_STEP_NS;
+        repeat (2) @(posedge mgmt_clk);
+      end
+      sweep_core_reset(phase);
+      sweep_mgmt_reset(phase, phase % 2 == 0);
+    end
+    expect_reg(ADDR_ID, ID_VALUE, "ID after the sweeps");
+  endtask
+
+  // WATCHDOG
+  task automatic run_watchdog(input int limit);
+    repeat (limit) @(posedge clk);
+    fail($sformatf("watchdog: no verdict after %0d clk cycles", limit));
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin : MAIN
+    int test_index;
+    bit uses_case;
+    string case_name;
+
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    clk = 1'b0;
+    mgmt_clk = 1'b0;
+    {in_valid, in_start, in_data} = '0;
+    {reg_req, reg_write, reg_addr, reg_wdata} = '0;
+    failures = 0;
+    edge_count = 0;
+    replay_on = 1'b0;
+    replay_wait = 0;
+    replay_line = 0;
+    compare_on = 1'b0;
+    quiet_on = 1'b0;
+    compare_line = -1;
+    mismatches = 0;
+    judged_mismatches = 0;
+    hard_mismatches = 0;
+    foreach (data_mismatch_period[period])
+      data_mismatch_period[period] = 1'b0;
+    latency_count = 0;
+    latency_min = 0;
+    latency_max = 0;
+    latency_orphans = 0;
+    host_drops_on_reset = 1'b1;
+    req_rise_ns = 0.0;
+    ack_fall_ns = 0.0;
+    mgmt_stretch_ns = 0.0;
+    input_lines = 0;
+    expected_lines = 0;
+    case_lines = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    test_index = -1;
+    foreach (test_names[index]) begin
+      if (test_names[index] == test_name)
+        test_index = index;
+    end
+    if (!$value$plusargs("mgmt_phase_ns=%f", mgmt_phase_ns)) begin
+      mgmt_phase_ns = 0.137 + 0.613 * (test_index < 0 ? 0 : test_index);
+      while (mgmt_phase_ns >= MGMT_PERIOD_NS)
+        mgmt_phase_ns -= MGMT_PERIOD_NS;
+    end
+    delta_ns = 0.3 * period_ns;
+    mgmt_delta_ns = 0.37 * MGMT_PERIOD_NS;
+    mgmt_drive_ns = 0.2 * MGMT_PERIOD_NS;
+    $display("test %s: clk %.3f ns, mgmt_clk %.1f ns at phase %.3f ns", test_name, period_ns, MGMT_PERIOD_NS,
+             mgmt_phase_ns);
+
+    uses_case = test_name != "reset_transfer";
+    case (test_name)
+      "workload", "errors", "align", "overload": case_name = test_name;
+      default: case_name = "short";
+    endcase
+    if (test_index < 0)
+      fail($sformatf("unknown test %s", test_name));
+    else if (uses_case)
+      load_case(case_name);
+
+    fork
+      run_core_clock();
+      run_mgmt_clock();
+      run_watchdog(2 * case_lines + 80000);
+    join_none
+
+    // both resets from the initial state, at their minimum lengths
+    fork
+      mgmt_reset();
+    join_none
+    core_reset();
+
+    if (failures == 0) begin
+      case (test_name)
+        "workload": test_workload();
+        "errors": test_errors();
+        "align": test_align();
+        "overload": test_overload();
+        "reset_core": test_reset_core();
+        "reset_both": test_reset_both();
+        "reset_transfer": test_reset_transfer();
+        default: ;
+      endcase
+    end
+
+    judge_output(test_name);
+    $display("FIGURE cycles %0d", edge_count);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
