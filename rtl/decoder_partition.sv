@@ -68,6 +68,10 @@ module decoder_partition #(
   logic [5:0]   msg_tx_credit_q;
   logic         msg_rx_valid_q;
   logic [31:0]  msg_rx_data_q;
+  logic [7:0]   owner_select;
+
+  // part_id 6 and 7 own no row
+  assign owner_select = {2'b00, ing_owner};
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -75,7 +79,7 @@ module decoder_partition #(
     ing_data_q <= ing_data;
     grid_cycle <= ing_cycle;
     grid_block <= ing_block;
-    ing_own_q <= ing_owner[part_id];
+    ing_own_q <= owner_select[part_id];
     ing_index_q <= ing_index;
     ing_beat_q <= ing_beat;
     seq_pair_slot_q <= seq_pair_slot;

@@ -70,8 +70,11 @@ module pass_control (
     predecessor = (id == PASS_2) ? PASS_4 : id - 2'd1;
   endfunction
 
+  // Pass 1 has no predecessor flag: index 0 reads a constant zero.
   function automatic logic barrier_met(input logic [1:0] id, input logic [3:1] flags);
-    barrier_met = (id == PASS_1) | flags[predecessor(id)];
+    logic [3:0] all_flags;
+    all_flags = {flags, 1'b0};
+    barrier_met = (id == PASS_1) | all_flags[predecessor(id)];
   endfunction
 
   function automatic logic [1:0] next_marker_pass(input logic [1:0] id);

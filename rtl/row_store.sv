@@ -290,7 +290,9 @@ module row_store (
 
   always_ff @(posedge clk) begin
     if (remote_load) begin
-      head <= remote_entry[remote_read_pointer];
+      for (int entry = 0; entry < REMOTE_DEPTH; entry++)
+        if (remote_read_pointer == 5'(entry))
+          head <= remote_entry[entry];
       head_remote <= 1'b1;
     end else if (local_load) begin
       head <= local_entry[local_read_pointer];
