@@ -113,8 +113,9 @@ in its row. Testbench runs are named by their ``+test`` argument.
      - major
      - Rows and codewords dealt in turn (index mod 6), so a burst spreads
        over all partitions.
-     - ``errors``: burst over rows 3 and 4, ``SKIPPED`` and ``LATE`` stay
-       zero
+     - ``errors``: every byte of rows 0 to 3 of one block wrong, 96
+       corrections into each of four partitions, bit exact with ``SKIPPED``
+       and ``LATE`` at zero
    * - D3
      - After a loss of alignment, corrections still in flight for the old
        window land in the slot of the restarted block.

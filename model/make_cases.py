@@ -108,7 +108,7 @@ def build_workload():
 
 def build_errors():
     case = Case("errors", 12)
-    clean_blocks = [case.encoder.next_block() for _ in range(16)]
+    clean_blocks = [case.encoder.next_block() for _ in range(17)]
     received = [sc.copy_block(block) for block in clean_blocks]
 
     # five errors that the row decode rejects
@@ -148,6 +148,18 @@ def build_errors():
             case.flip(received[13], row, column)
         case.note("block 13 row %d: %d errors in columns %s, all corrections to partition 2"
                   % (row, count, " ".join(str(column) for column in chosen)))
+
+    # correctable four-row burst
+    # The values of each row are drawn again until its own row codeword fails, because a
+    # miscorrection there can add a fifth error to some codewords of the next pair.
+    block, rows = 15, range(4)
+    for row in rows:
+        values = search_values(case.random, [sc.SIZE + column for column in range(sc.SIZE)])
+        for column, value in enumerate(values):
+            case.flip(received[block], row, column, value)
+    case.note("block %d rows %d-%d: every symbol wrong, rejected by the row decode, each codeword of pair"
+              " (%d, %d) corrected with 4 errors, 96 corrections to each of partitions %d-%d"
+              % (block, rows[0], rows[-1], block, block + 1, rows[0], rows[-1]))
 
     for clean, block in zip(clean_blocks, received):
         case.send(clean, block)
