@@ -21,6 +21,7 @@ help:
 	@echo "make bench           sign-off lock, design and bench checks at both levels"
 	@echo "make place-partition synthesis, floorplan and placement of the partition"
 	@echo "make place-top       the same for the top, on the partition's abstract"
+	@echo "make mutants         mutants of the whole RTL against the bench"
 	@echo "make early           early sign-off of constraints and taps at both levels"
 	@echo "make ci              all that CI runs"
 
@@ -51,6 +52,12 @@ bench-partition:
 
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP).bench
+
+# Mutants are drawn over every module of the top's RTL, the partition's
+# included, so one run at the top covers both levels.
+.PHONY: mutants
+mutants:
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only mutants --out $(BUILD_DIR)/signoff/$(TOP).mutants
 
 # PARTITION LAYOUT
 PARTITION_STAGES := floorplan macros pins pdn scan place abstract

@@ -724,22 +724,35 @@ Partition units
 Sizes
 -----
 
-The first synthesis fixes the figures below; until then they are the plan's
-estimates.
+The first synthesis fixed the figures below (run ``synth-1`` in the run
+records). CHIEN_WIDTH may lie between 24 and 32 and was to be set nearest
+24,000 partition cells. At its minimum of 24 the partition already holds
+about 33,900 cells, so CHIEN_WIDTH stays at 24 and the planned size is
+corrected here instead. The solver and the Chien and Forney unit take about
+13,000 cells between them, and the two column accumulator banks, which the
+review added, about 2,000 flops.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
-   * - partition logic
-     - 24,000 cells planned
-   * - top logic of its own
-     - 14,000 cells planned
+     - plan
+     - measured
+   * - partition cells
+     - 24,000
+     - 33,892 (8,076 registers)
+   * - top cells of its own
+     - 14,000
+     - 10,951 (4,560 registers)
    * - CHIEN_WIDTH
-     - 24 to 32, set from the first synthesis
+     - 24 to 32
+     - 24
    * - partition outline
-     - square at 54% starting utilization (cells and macros over the core)
+     - square, 54% starting utilization
+     - core 124.74 um square, die 129.06 um, 53.8% at the floorplan
+   * - die
+     - about 400 x 280 um
+     - 430.70 x 314.28 um
 
 Floorplan
 ---------
@@ -752,7 +765,8 @@ banks. Ports, message queues and the syndrome engine fill the southern band.
 Signals route on M1 to M6, and the power straps end on M6, which carries the
 partition's supply pins.
 
-Top. The die is about 400 x 280 um. Six partitions in two rows of three face
+Top. The die is 430.70 x 314.28 um, larger than the 400 x 280 um first
+estimated because the partition grew. Six partitions in two rows of three face
 a spine of about 35 um for about 500 horizontal wires on M4 and M6. Channels
 between partitions and at the die edge are plain and at most 12 um. The top
 routes signals on M1 to M7 and power on M8 and M9, with stacked vias down to

@@ -27,6 +27,7 @@ step model make check-model
 step units make units
 step bench-partition make bench-partition
 step bench-top make bench-top
+step mutants make mutants
 step place-partition make place-partition check-partition-floorplan
 step equivalence make equiv-partition-placed
 step early-partition make early-partition

@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at SS 0.63 V 100 C with
+5% OCV and 30 ps setup uncertainty; placement figures use ideal clocks and
+placement parasitics. Area is standard-cell area in um2. Commits name the
+tree that the run was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``synth-1``
+     - 19f52ab
+     - partition
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 8,261
+   * - ``place-1``
+     - 456b4ea
+     - partition
+     - detailed placement
+     - +96.8
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 5,234 at floorplan
+   * - ``place-2``
+     - 90e5ce7
+     - partition
+     - detailed placement
+     - +59.0
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 5,277 at floorplan
+   * - ``place-2``
+     - 90e5ce7
+     - top
+     - detailed placement
+     - +43.4
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 1,929 after synthesis
+
+Records:
+
+.. toctree::
+
+   synth-1
+   place-2
+   bench-1
+   mutants-1
