@@ -22,6 +22,8 @@ help:
 	@echo "make place-partition synthesis, floorplan and placement of the partition"
 	@echo "make place-top       the same for the top, on the partition's abstract"
 	@echo "make mutants         mutants of the whole RTL against the bench"
+	@echo "make scan-partition  scan shift through every chain (also scan-top)"
+	@echo "make reset-check     four-state reset run of the top, RTL and netlist"
 	@echo "make early           early sign-off of constraints and taps at both levels"
 	@echo "make ci              all that CI runs"
 
@@ -55,7 +57,10 @@ bench-top:
 
 # Mutants are drawn over every module of the top's RTL, the partition's
 # included, so one run at the top covers both levels.
-.PHONY: mutants
+.PHONY: coverage mutants
+coverage:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD_DIR)/signoff/$(TOP).coverage
+
 mutants:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only mutants --out $(BUILD_DIR)/signoff/$(TOP).mutants
 
@@ -120,6 +125,25 @@ check-top-floorplan: $(TOP_DIR)/place.odb
 
 picture-top: $(TOP_DIR)/place.odb
 	LEVEL=top STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# OWN CHECKS OF THE NETLISTS
+# Scan shift through every chain of the placed netlists, and a four-state
+# reset run of the top's RTL and synthesized netlist.
+.PHONY: scan-partition scan-top reset-check
+scan-partition: $(PART_DIR)/place.odb $(BUILD_DIR)/cell_models/asap7_slow.v
+	GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' bash tests/scan/run.sh partition
+
+scan-top: $(TOP_DIR)/place.odb $(BUILD_DIR)/cell_models/asap7_slow.v
+	GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' bash tests/scan/run.sh top
+
+reset-check: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_DIR)/cell_models/asap7_slow.v
+	SIM='$(SIM)' GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' bash tests/reset/run.sh
+
+# The same netlist run with the core reset held 40 cycles after power-up. It
+# fails, and stays out of the landing checks as a listed miss.
+.PHONY: reset-check-long
+reset-check-long: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_DIR)/cell_models/asap7_slow.v
+	SIM='$(SIM)' GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' PLUSARGS=+core_reset_cycles=40 bash tests/reset/run.sh gate
 
 # EARLY SIGN-OFF
 .PHONY: early early-partition early-top

@@ -264,7 +264,9 @@ A reset of one domain alone:
   core is in reset: a request that is high waits, and is served after the
   reset ends with the values after reset.
 * Management reset: ``reg_ack`` and ``reg_rdata`` clear, and a request in
-  progress is abandoned. Decoding goes on undisturbed. A host that still holds
+  progress is abandoned. After the reset the port takes no request until it
+  has seen the core's acknowledge low, which needs the core out of reset:
+  a request raised earlier waits. Decoding goes on undisturbed. A host that still holds
   ``reg_req`` when the reset ends gets its access served again (a write is
   repeated with the same data).
 

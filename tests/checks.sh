@@ -27,8 +27,11 @@ step model make check-model
 step units make units
 step bench-partition make bench-partition
 step bench-top make bench-top
+step coverage make coverage
 step mutants make mutants
 step place-partition make place-partition check-partition-floorplan
+step scan-partition make scan-partition
+step reset make reset-check
 step equivalence make equiv-partition-placed
 step early-partition make early-partition
 step early-top make early-top
