@@ -128,7 +128,7 @@ equiv-top: $(BUILD_DIR)/staircase_decoder/eq/synth/pass
 # no specify blocks; the clock gate and the SRAMs take the models in sim/.
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
-SIM = $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED)
+SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
 GATE_SIM = $(SIM) -nospecify $(BUILD_DIR)/cell_models/asap7_slow.v
 VERILATE = $(POPPY) verilate
 
