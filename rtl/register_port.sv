@@ -23,18 +23,39 @@ module register_port (
   logic [31:0] read_hold;
   logic        ack_sync;
 
+  logic        request_next;
+  logic [1:0]  mgmt_settle;
+  logic        ack_armed;
+
+  // The core's acknowledge has no reset, so after power-up it can read high
+  // while the core is still in reset. The port passes no request and no
+  // acknowledge until it has seen the acknowledge low through a refilled
+  // synchronizer; the core clears it as soon as it sees no request.
+  always_ff @(posedge mgmt_clk) begin
+    if (mgmt_rst) begin
+      mgmt_settle <= '0;
+      ack_armed <= 1'b0;
+    end else begin
+      mgmt_settle <= {mgmt_settle[0], 1'b1};
+      if (mgmt_settle[1] && !ack_sync)
+        ack_armed <= 1'b1;
+    end
+  end
+
+  assign request_next = reg_req & ack_armed;
+
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_rst)
       request <= 1'b0;
     else
-      request <= reg_req;
+      request <= request_next;
   end
 
   // The command is loaded only on the rising edge of the request and is
   // then left alone, so that a core access that is still under way when a
   // management reset drops the request reads stable data.
   always_ff @(posedge mgmt_clk) begin
-    if (!mgmt_rst && reg_req && !request) begin
+    if (!mgmt_rst && request_next && !request) begin
       access_write <= reg_write;
       access_addr <= reg_addr;
       access_wdata <= reg_wdata;
@@ -55,8 +76,8 @@ module register_port (
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= ack_sync;
-      if (ack_sync && !reg_ack)
+      reg_ack <= ack_sync & ack_armed;
+      if (ack_sync && ack_armed && !reg_ack)
         reg_rdata <= read_hold;
     end
   end
