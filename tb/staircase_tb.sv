@@ -6,18 +6,20 @@ module staircase_tb;
 
   // CONSTANTS
   localparam int BLOCK_BEATS = 576;
+  localparam int PARTITIONS = 6;
+  localparam int ROW_BEATS = 6;
+  localparam int ROWS = 96;
   localparam int LATENCY = 2889;
   localparam int PAIR_DECODES = 384;             // four passes of 96 codewords
   localparam int WRITE_BACK_ENTRIES = 32;
   localparam int CASE_DEPTH = 1 << 16;
   localparam int MOST_PERIODS = 256;
   localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_CLEAR_EDGES = 7;
   localparam int CORE_RELEASE_CYCLE = 5;         // first cycle that counts, after the one in which rst_n rises
   localparam int MGMT_RESET_CYCLES = 4;
   localparam int TRANSFER_TIMEOUT = 400;         // mgmt_clk cycles
   localparam int REPORT_LIMIT = 8;
-  localparam int RESET_WHILE_LEAVING = 400;      // cycles after the first block starts to leave
-  localparam int RESET_WHILE_ARRIVING = 1252;    // cycles after the first block starts to arrive
   localparam int PHASES = 2;
   localparam real MGMT_PERIOD_NS = 5.0;
   localparam real PHASE_STEP_NS = 0.5;
@@ -27,6 +29,14 @@ module staircase_tb;
   // pass 3 (216), so that the crossing's few cycles of jitter cannot move a read across a sample.
   localparam int COUNTER_SAMPLE_CYCLE = 190;
   localparam int STRESS_SAMPLE_CYCLE = 300;
+
+  // The flush of the flush case reaches the partitions one cycle after pass 1 has applied the decodes
+  // of codeword index FLUSH_INDEX, while their own syndrome updates still wait to be written.
+  localparam int FLUSH_INDEX = 0;
+  localparam int FLUSH_COLUMN = 37;
+  localparam int FLUSH_LOSS_CYCLE = 531;         // grid cycle of the second block
+  localparam int STRESS_BLOCKS = 3;
+  localparam int LATE_SAMPLES = 3;
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -128,6 +138,7 @@ module staircase_tb;
   int  replay_line;
   bit  compare_on;
   bit  quiet_on;
+  longint quiet_edge;                            // first edge that quiet_on applies to
   int  compare_line;
 
   // OUTPUT CHECK RESULTS
@@ -295,7 +306,7 @@ module staircase_tb;
     if (compare_line >= 0) begin
       if ({out_valid, out_start, out_data} !== expected[compare_line])
         record_mismatch(compare_line, {out_valid, out_start, out_data});
-    end else if (quiet_on) begin
+    end else if (quiet_on && edge_count >= quiet_edge) begin
       check_quiet();
     end
 
@@ -404,14 +415,20 @@ module staircase_tb;
 
   // RESETS
   // Each reset is held for exactly its minimum length in time, from wherever it is asserted.
+  // The core clears its outputs at the seventh clk edge after rst_n falls.
   task automatic core_reset();
+    real release_ns;
     rst_n = 1'b0;
+    release_ns = $realtime + CORE_RESET_CYCLES * period_ns;
     compare_on = 1'b0;
-    quiet_on = 1'b0;
-    #(CORE_RESET_CYCLES * period_ns);
-    if ({out_valid, out_start, out_data} !== '0)
-      fail("outputs not cleared at the end of a core reset of minimum length");
     quiet_on = 1'b1;
+    quiet_edge = edge_count + CORE_CLEAR_EDGES;
+    repeat (CORE_CLEAR_EDGES) @(posedge clk);
+    @(negedge clk);
+    if ({out_valid, out_start, out_data} !== '0)
+      fail($sformatf("out_valid %b out_start %b out_data %h after %0d clk edges of a core reset", out_valid,
+                     out_start, out_data, CORE_CLEAR_EDGES));
+    #(release_ns - $realtime);
     rst_n = 1'b1;
   endtask
 
@@ -601,6 +618,11 @@ module staircase_tb;
     return block_start_line[0] + LATENCY;
   endfunction
 
+  // After wait_line(reset_line(L)), a core reset makes output line L the first one that it clears.
+  function automatic int reset_line(input int output_line);
+    return output_line - CORE_CLEAR_EDGES + 1;
+  endfunction
+
   function automatic void judge_output(input string what);
     if (mismatches != judged_mismatches)
       fail($sformatf("%s: %0d output cycles differ from the reference", what, mismatches - judged_mismatches));
@@ -758,6 +780,65 @@ module staircase_tb;
     expect_reg(ADDR_SCRATCH, 32'h1357_9BDF, "SCRATCH at the end");
   endtask
 
+  // FLUSH CASE
+  // Two blocks of zeros, the second with one error in row 6m + p for every partition p, and then an
+  // in_start off the grid while pass 1 applies those decodes. The new grid's first pair takes the
+  // same pair slot, so an own update that outlived the flush would show as a correction of the zero
+  // blocks that follow.
+  task automatic make_flush_case();
+    int loss_line;
+    int row;
+    int line;
+    loss_line = BLOCK_BEATS + FLUSH_LOSS_CYCLE;
+    input_lines = loss_line + 2 * BLOCK_BEATS;
+    expected_lines = input_lines + BLOCK_BEATS;
+    case_lines = expected_lines;
+    for (line = 0; line < case_lines; line++) begin
+      stimulus[line] = '0;
+      expected[line] = '0;
+    end
+    for (line = 0; line < input_lines; line++)
+      stimulus[line][129] = 1'b1;
+    block_start_line = '{0, BLOCK_BEATS, loss_line, loss_line + BLOCK_BEATS};
+    foreach (block_start_line[index])
+      stimulus[block_start_line[index]][128] = 1'b1;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      row = PARTITIONS * FLUSH_INDEX + partition;
+      line = BLOCK_BEATS + ROW_BEATS * row + FLUSH_COLUMN / 16;
+      stimulus[line][8 * (FLUSH_COLUMN % 16) +: 8] = 8'(partition + 1);
+    end
+  endtask
+
+  task automatic read_decode_counters(output counter_values_t values);
+    for (int index = CORRECTED; index <= SYMBOLS; index++)
+      reg_read(ADDR_COUNTERS + 8'(4 * index), values[index]);
+  endtask
+
+  task automatic flush_checks();
+    counter_values_t first;
+    counter_values_t second;
+    int loss_line;
+    core_reset();
+    make_flush_case();
+    loss_line = block_start_line[2];
+    start_replay();
+    wait_line(loss_line + COUNTER_SAMPLE_CYCLE);
+    read_decode_counters(first);
+    if (first[CORRECTED] != PARTITIONS || first[SYMBOLS] != PARTITIONS || first[FAILED] != 0)
+      fail($sformatf("flush case: CORRECTED %0d SYMBOLS %0d FAILED %0d before the new grid, expected %0d, %0d and 0",
+                     first[CORRECTED], first[SYMBOLS], first[FAILED], PARTITIONS, PARTITIONS));
+    wait_line(loss_line + 2 * BLOCK_BEATS);
+    read_decode_counters(second);
+    for (int index = CORRECTED; index <= SYMBOLS; index++) begin
+      if (second[index] !== first[index])
+        fail($sformatf("%s went from %0d to %0d on the zero blocks after the flush", counter_name[index],
+                       first[index], second[index]));
+    end
+    expect_reg(ADDR_COUNTERS + 8'(4 * ALIGN_LOST), 32'd1, "ALIGN_LOST in the flush case");
+    stop_replay(replay_line);
+    judge_output("flush case");
+  endtask
+
   // TEST: ALIGN
   task automatic test_align();
     counter_values_t values;
@@ -772,6 +853,57 @@ module staircase_tb;
     expect_reg(ADDR_STATUS, {30'd0, 1'b1, model_aligned}, "STATUS after writing bit 0");
     reg_write_value(ADDR_STATUS, 32'h0000_0002);
     expect_reg(ADDR_STATUS, {30'd0, 1'b0, model_aligned}, "STATUS after clearing bit 1");
+    flush_checks();
+  endtask
+
+  // STRESS CASE
+  // A block of zeros and then blocks with four errors in every row, all in columns of partition 0,
+  // so that every message of their pass 1 goes to one partition. The crossbar backs up and the
+  // passes of the following periods start late in every partition, which carries LATE past 32.
+  task automatic make_stress_case();
+    int column;
+    int line;
+    input_lines = STRESS_BLOCKS * BLOCK_BEATS;
+    expected_lines = LATENCY;                    // before the first block leaves
+    case_lines = LATENCY;
+    for (line = 0; line < case_lines; line++) begin
+      stimulus[line] = '0;
+      expected[line] = '0;
+    end
+    for (line = 0; line < input_lines; line++)
+      stimulus[line][129] = 1'b1;
+    block_start_line.delete();
+    for (int block = 0; block < STRESS_BLOCKS; block++) begin
+      block_start_line.push_back(block * BLOCK_BEATS);
+      stimulus[block * BLOCK_BEATS][128] = 1'b1;
+    end
+    for (int block = 1; block < STRESS_BLOCKS; block++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        for (int error = 0; error < 4; error++) begin
+          column = PARTITIONS * error;
+          line = block * BLOCK_BEATS + ROW_BEATS * row + column / 16;
+          stimulus[line][8 * (column % 16) +: 8] = 8'(row + 1);
+        end
+      end
+    end
+  endtask
+
+  task automatic stress_checks();
+    logic [31:0] late_seen [LATE_SAMPLES];
+    core_reset();
+    make_stress_case();
+    start_replay();
+    for (int sample = 0; sample < LATE_SAMPLES; sample++) begin
+      wait_line((sample + 2) * BLOCK_BEATS + STRESS_SAMPLE_CYCLE);
+      reg_read(ADDR_COUNTERS + 8'(4 * LATE), late_seen[sample]);
+      if (sample > 0 && late_seen[sample] < late_seen[sample - 1])
+        fail($sformatf("LATE fell from %0d to %0d", late_seen[sample - 1], late_seen[sample]));
+    end
+    $display("stress case: LATE %0d, %0d and %0d", late_seen[0], late_seen[1], late_seen[2]);
+    if (late_seen[LATE_SAMPLES - 1] <= 32)
+      fail($sformatf("the stress case left LATE at %0d, not past 32", late_seen[LATE_SAMPLES - 1]));
+    stop_replay(replay_line);
+    judge_output("stress case");
   endtask
 
   // TEST: OVERLOAD
@@ -826,17 +958,19 @@ module staircase_tb;
       judged_mismatches = mismatches;
     end
     $display("FIGURE wbq_high %0d", values[WBQ_HIGH]);
+    stress_checks();
   endtask
 
   // TEST: CORE RESET
-  // The access in the first mgmt_clk cycle after rst_n rises reaches the core while its reset
-  // still holds, so it is served after it.
+  // The reset clears the outputs first in the cycle of the second block's out_start. The access in
+  // the first mgmt_clk cycle after rst_n rises reaches the core while its reset still holds, so it
+  // is served after it.
   task automatic test_reset_core();
     start_replay();
     expect_reg(ADDR_ID, ID_VALUE, "ID");
     reg_write_value(ADDR_SCRATCH, 32'h0BAD_F00D);
 
-    wait_line(first_output_line() + RESET_WHILE_LEAVING);
+    wait_line(reset_line(first_output_line() + BLOCK_BEATS));
     core_reset();
     start_replay();
     expect_reg(ADDR_SCRATCH, '0, "SCRATCH right after the core reset");
@@ -849,6 +983,8 @@ module staircase_tb;
   endtask
 
   // TEST: BOTH RESETS
+  // The resets fall while block 5 arrives, and the core reset clears the outputs first in the cycle
+  // of the first block's out_start.
   task automatic test_reset_both();
     start_replay();
     expect_reg(ADDR_ID, ID_VALUE, "ID after reset from the initial state");
@@ -856,7 +992,7 @@ module staircase_tb;
     expect_clean_start();
     reg_write_value(ADDR_SCRATCH, 32'hFACE_B00C);
 
-    wait_line(block_start_line[0] + RESET_WHILE_ARRIVING);
+    wait_line(reset_line(first_output_line()));
     fork
       mgmt_reset();
     join_none
@@ -1008,6 +1144,7 @@ module staircase_tb;
     replay_line = 0;
     compare_on = 1'b0;
     quiet_on = 1'b0;
+    quiet_edge = 0;
     compare_line = -1;
     mismatches = 0;
     judged_mismatches = 0;
