@@ -47,7 +47,12 @@ module output_collector (
 
   // OUTPUT REGISTERS
   // The data register has no reset. It loads zero whenever the valid
-  // delay, which is reset, says the beat is not valid.
+  // delay, which is reset, says the beat is not valid, and in reset, so that
+  // it clears on the same edge as out_valid.
+  logic data_enable;
+
+  assign data_enable = valid_delay[VALID_STAGES-1] & ~rst_q;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       out_valid <= 1'b0;
@@ -59,7 +64,7 @@ module output_collector (
   end
 
   always_ff @(posedge clk) begin
-    out_data <= valid_delay[VALID_STAGES-1] ? column_2_sum : '0;
+    out_data <= data_enable ? column_2_sum : '0;
   end
 
 `ifndef SYNTHESIS
