@@ -142,6 +142,9 @@ $(BUILD_DIR)/cell_models/asap7_slow.v:
 # they are. $(PNR) SCRIPT runs one script and exits; the stock flow takes
 # the router by $(ORFS_TOOL_VARIABLES) on make's command line.
 PNR_THREADS ?= 8
+# Options of the router's own: the tree's skew and sink-slew bounds and
+# hold repair of missed ends only.
+export PNR_OPTIONS ?= tools/pnr_options.tcl
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 ORFS_TOOL_VARIABLES = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 
