@@ -98,6 +98,40 @@ check-partition-floorplan: $(PART_DIR)/place.odb
 picture-partition: $(PART_DIR)/place.odb
 	LEVEL=partition STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+PART_FINAL := $(PART_DIR)/final
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/place.odb flow/partition/cts.tcl
+	$(PNR) flow/partition/cts.tcl
+
+$(PART_DIR)/route.odb: $(PART_DIR)/cts.odb flow/partition/route.tcl
+	$(PNR) flow/partition/route.tcl
+
+$(PART_FINAL)/$(PARTITION).odb: $(PART_DIR)/route.odb flow/partition/final.tcl
+	$(PNR) flow/partition/final.tcl
+
+$(PART_FINAL)/$(PARTITION).def: $(PART_FINAL)/$(PARTITION).odb
+
+# Each timing view is written in a session of its own, one corner loaded.
+$(PART_FINAL)/$(PARTITION)_%.lib: $(PART_FINAL)/$(PARTITION).odb flow/partition/views.tcl
+	VIEW_CORNER=$* $(PNR) flow/partition/views.tcl
+
+$(PART_FINAL)/$(PARTITION).lef: $(PART_FINAL)/$(PARTITION)_slow.lib
+
+$(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	  --gds $(foreach vt,R L SL SRAM,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake(ram|regfile)_.*'
+
+.PHONY: final-partition signoff-partition-route
+final-partition: $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib) $(PART_FINAL)/$(PARTITION).lef $(PART_FINAL)/$(PARTITION).gds
+
+signoff-partition-route: final-partition
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PARTITION).route
+
 # TOP LAYOUT
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/abstract.odb flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES)
 	$(PNR) flow/top/floorplan.tcl

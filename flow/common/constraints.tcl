@@ -14,3 +14,13 @@ proc read_constraints {args} {
     puts "constraints: $sdc_file read cleanly"
   }
 }
+
+# Shift mode times the scan inputs, which the functional constraints hold
+# constant. The layout adds their hold budget to the functional mode, so that
+# hold repair pads these paths as well.
+proc time_scan_inputs {} {
+  global scan_in_port clock_ports
+  set ports [get_ports ${scan_in_port}*]
+  unset_case_analysis $ports
+  set_input_delay {*}[at_mean_arrival [lindex $clock_ports 0]] -min 0 $ports
+}

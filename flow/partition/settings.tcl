@@ -17,7 +17,7 @@ set core_step 0.54
 set row_store_master fakeram_256x64
 set syndrome_master fakeregfile_128x64
 set macro_halo {2.16 2.16}
-set macro_stack_gap 0.0
+set macro_stack_gap 0.096
 set pin_band_share 0.22
 
 # PINS
@@ -58,3 +58,38 @@ set scan_out_port scan_out
 set scan_chains {clk 4}
 set scan_column_width 6.0
 set scan_no_chain_end {*.first_stage* {*_sync.stages\[0\]*}}
+
+# CORNERS
+set corner_tags {slow SS typical TT fast FF}
+set repair_corners {slow fast}
+
+# PORT BUFFERS
+set port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# The skew and sink slew bounds reach the tree builder by the tool options.
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set cts_max_sink_slew 80
+set setup_margin 15
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+set pin_edge_layer M5
+set pin_edge_margin 0.1
+set layer_adjustments {M2-M6 0.1}
+set route_setup_margin 10
+set route_hold_margin 3
+set groute_setup_floor -20
+
+# DETAILED ROUTE
+set route_bottom_layer M1
+set route_top_layer M6
+set eco_hold_margin 10
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set report_corners {slow typical fast}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_models {slow 0 typical 0 fast 0}

@@ -1,0 +1,165 @@
+source flow/partition/settings.tcl
+set timing_corners $repair_corners
+set stage_in place
+source flow/common/open.tcl
+source flow/common/corner_timing.tcl
+time_scan_inputs
+
+# PORT BUFFERS
+# buffer_ports leaves out the ports held constant by case analysis, so the
+# test inputs get theirs one at a time.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set logic 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_net
+  }
+}
+global_connect
+detailed_placement -max_displacement $detail_max_displacement
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off the port net here
+# and hung on the register tree once it is built.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer {*}$cts_options
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM gets a tree buffer of its own beside its clock pin, driven from
+# the net that feeds the nearest leaf buffer, so it is clocked with the
+# registers around it. Leaves behind a clock gate are passed over.
+set leaves {}
+foreach net [$block getNets] {
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SI] ne "NULL"} {
+      incr registers
+    }
+  }
+  if {$registers == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts_buffer} {
+    continue
+  }
+  set feed [[[$driver getInst] findITerm A] getNet]
+  set upper $feed
+  set ungated 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$upper getBTerms]] > 0} {
+      set ungated 1
+      break
+    }
+    set upper_driver NULL
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper_driver $iterm
+      }
+    }
+    if {$upper_driver eq "NULL" || [[[$upper_driver getInst] getMaster] getName] ne $cts_buffer} {
+      break
+    }
+    set upper [[[$upper_driver getInst] findITerm A] getNet]
+  }
+  if {$ungated} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $x $y $feed]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "no ungated leaf of the clock tree found"
+}
+
+set pins_by_macro [dict create]
+foreach iterm $macro_clock_pins {
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+set index 0
+dict for {name pins} $pins_by_macro {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y feed
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best x y feed
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set box [[[lindex $pins 0] getInst] getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - $halo_x - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo_x}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s fed from %s, %.1f um away" $name [$feed getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+global_connect
+
+# CONSTRAINTS AGAINST THE BUILT TREE
+set ::clock_tree_built 1
+read_constraints $driver_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+time_scan_inputs
+estimate_parasitics -placement
+report_corner_timing $build_dir/cts.pre_repair.rpt
+
+# REPAIR AT BOTH CORNERS
+# The kit's delay cells are barred for synthesis with the other weak cells,
+# and are freed here for hold repair alone.
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $dont_use
+detailed_placement -max_displacement $detail_max_displacement
+check_placement -verbose -report_file_name $build_dir/cts.placement.rpt
+
+set stage_out cts
+source flow/common/save.tcl
+
+# REPORTS
+estimate_parasitics -placement
+report_corner_timing $build_dir/cts.timing.rpt
+report_cts -out_file $build_dir/cts.tree.rpt
+tee -file $build_dir/cts.timing.rpt -append -quiet {report_clock_skew -setup}
+tee -file $build_dir/cts.timing.rpt -append -quiet {report_clock_skew -hold}
