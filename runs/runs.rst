@@ -59,6 +59,16 @@ tree that the run was made from.
      - n/a
      - n/a
      - 1,929 after synthesis
+   * - ``route-1``
+     - 844ff9b
+     - partition
+     - final, GDS, views
+     - +109.6
+     - 0
+     - +19.7 (FF +10.0)
+     - 0
+     - 0
+     - 6,452
 
 Records:
 
@@ -68,3 +78,4 @@ Records:
    place-2
    bench-1
    mutants-1
+   route-1
