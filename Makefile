@@ -24,6 +24,7 @@ help:
 	@echo "make mutants         mutants of the whole RTL against the bench"
 	@echo "make scan-partition  scan shift through every chain (also scan-top)"
 	@echo "make reset-check     four-state reset run of the top, RTL and netlist"
+	@echo "make flat-timing     flat timing of both levels, both modes, SS and FF"
 	@echo "make early           early sign-off of constraints and taps at both levels"
 	@echo "make ci              all that CI runs"
 
@@ -178,6 +179,15 @@ reset-check: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_
 .PHONY: reset-check-long
 reset-check-long: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_DIR)/cell_models/asap7_slow.v
 	SIM='$(SIM)' GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' PLUSARGS=+core_reset_cycles=40 bash tests/reset/run.sh gate
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, each mode at SS and FF.
+.PHONY: flat-timing
+flat-timing:
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(PNR) flow/flat_timing.tcl > $(BUILD_DIR)/flat.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^flat' $(BUILD_DIR)/flat.$$mode.$$corner.log || { echo "flat $$mode $$corner: no result"; status=1; }; \
+	done; done; exit $$status
 
 # EARLY SIGN-OFF
 .PHONY: early early-partition early-top

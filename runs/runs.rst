@@ -79,3 +79,4 @@ Records:
    bench-1
    mutants-1
    route-1
+   flat-1
