@@ -78,5 +78,6 @@ Records:
    place-2
    bench-1
    mutants-1
+   mutants-2
    route-1
    flat-1
