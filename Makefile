@@ -26,6 +26,7 @@ help:
 	@echo "make reset-check     four-state reset run of the top, RTL and netlist"
 	@echo "make flat-timing     flat timing of both levels, both modes, SS and FF"
 	@echo "make early           early sign-off of constraints and taps at both levels"
+	@echo "make signoff         both levels to GDS, whole sign-off runs and own checks"
 	@echo "make ci              all that CI runs"
 
 # MODEL AND CASES
@@ -152,6 +153,30 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb flow/top/scan.tcl
 $(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb flow/top/place.tcl
 	$(PNR) flow/top/place.tcl
 
+TOP_FINAL := $(TOP_DIR)/final
+PART_VIEWS := $(PART_FINAL)/$(PARTITION).lef $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(PART_VIEWS) flow/top/cts.tcl flow/top/open.tcl
+	$(PNR) flow/top/cts.tcl
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl
+	$(PNR) flow/top/route.tcl
+
+$(TOP_FINAL)/$(TOP).odb: $(TOP_DIR)/route.odb flow/top/final.tcl
+	$(PNR) flow/top/final.tcl
+
+$(TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).odb
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(PART_FINAL)/$(PARTITION).gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(abspath $(PART_FINAL)/$(PARTITION).lef) \
+	  --gds $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --blocks $(PART_FINAL)/$(PARTITION).gds
+
+.PHONY: final-top
+final-top: $(TOP_FINAL)/$(TOP).gds
+
 .PHONY: place-top check-top-floorplan picture-top
 place-top: $(TOP_DIR)/place.odb
 
@@ -183,7 +208,7 @@ reset-check-long: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(B
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, each mode at SS and FF.
 .PHONY: flat-timing
-flat-timing:
+flat-timing: final-partition final-top
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(PNR) flow/flat_timing.tcl > $(BUILD_DIR)/flat.$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^flat' $(BUILD_DIR)/flat.$$mode.$$corner.log || { echo "flat $$mode $$corner: no result"; status=1; }; \
@@ -200,6 +225,16 @@ early-top: $(TOP_DIR)/synth/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD_DIR)/signoff/$(TOP).early
 
 $(PART_DIR)/place.def: $(PART_DIR)/place.odb
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, the whole sign-off run of each
+# (the partition first, since the top's levels check reads its verdict),
+# and the project's own checks.
+.PHONY: signoff
+signoff: final-partition final-top
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --out $(BUILD_DIR)/signoff/$(PARTITION)
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --out $(BUILD_DIR)/signoff/$(TOP)
+	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

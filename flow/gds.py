@@ -11,6 +11,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' and macros'")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--blocks", nargs="+", default=[], help="layouts of hardened blocks placed in the DEF")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -44,6 +45,16 @@ def main():
             target.copy_tree(source)
             target.ghost_cell = False
             missing.discard(name)
+
+    # HARDENED BLOCKS
+    # A block's layout is read into the design rather than copied, so that its
+    # cells join those of the same name instead of coming in twice. Cells that
+    # are already drawn keep their layout, and the block's stand-in is filled.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in args.blocks:
+        layout.read(path, block_options)
+    missing = {name for name in missing if layout.cell(name).is_empty()}
 
     # CELLS WITHOUT A LAYOUT
     allowed = re.compile(args.allow_empty) if args.allow_empty else None

@@ -11,17 +11,17 @@ the top's that of the first top route of the same tree.
 
    flat func slow: setup 130.9 ps, hold 10.2 ps, unannotated drivers 0 (and 16109 with no load)
    flat func fast: setup 353.8 ps, hold -0.6 ps, unannotated drivers 0 (and 16109 with no load)
-   flat shift slow: setup 413.2 ps, hold 5.5 ps, unannotated drivers 0 (and 16109 with no load)
-   flat shift fast: setup 681.0 ps, hold -3.2 ps, unannotated drivers 0 (and 16109 with no load)
+   flat shift slow: setup 413.2 ps, hold 10.2 ps, unannotated drivers 0 (and 16109 with no load)
+   flat shift fast: setup 681.0 ps, hold -0.6 ps, unannotated drivers 0 (and 16109 with no load)
 
 The drivers with no load are the unused carry outputs of full adders; every
 loaded driver is annotated.
 
-Both hold misses are on the top's input ports, not inside a partition:
-
-* ``in_start`` to ``u_ingest.beat_start``, -0.56 ps at FF in both modes;
-* ``scan_in[6]`` to the management chain's first flop, -3.19 ps at FF in
-  shift.
+The one hold miss is on a top-level input port, not inside a partition:
+``in_start`` to ``u_ingest.beat_start``, -0.56 ps at FF in both modes. An
+earlier run on the first top route also missed by 3.19 ps from
+``scan_in[6]`` in shift; the top's layout then timed that input against
+the management clock's chain, and the miss is gone.
 
 The top's own final report read +10.0 ps of hold at FF. The port budgets
 count from the mean clock arrival at the registers, and flat timing adds the

@@ -62,3 +62,51 @@ set scan_out_port scan_out
 set scan_chains {clk 6 mgmt_clk 1}
 set scan_column_width 6.0
 set scan_no_chain_end {*.first_stage* {*_sync.stages\[0\]*}}
+
+# CORNERS
+set corner_tags {slow SS typical TT fast FF}
+set repair_corners {slow fast}
+
+# PARTITION VIEWS
+# From the clock tree on, the partitions are read from their final views,
+# one Liberty file a corner, in this folder of the partition's run.
+set hard_block_views final
+
+# PORT BUFFERS
+set port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# The skew and sink slew bounds reach the tree builder by the tool options.
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set cts_max_sink_slew 80
+# Non-default rules on the root nets alone. The tree runs long chains to
+# match the partitions' inner latency, and double-spaced wires on them
+# overflowed the spine's centre.
+set cts_ndr root_only
+set setup_margin 15
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+# No reserve on any layer. The grid's via stacks under every M9 strap take
+# tracks from the spine's strap columns, and with a reserve of 0.2 the
+# columns at the die's centre came one track over.
+set layer_adjustments {M2-M7 0}
+set route_setup_margin 10
+set route_hold_margin 3
+set groute_setup_floor -20
+
+# DETAILED ROUTE
+set route_bottom_layer M1
+set route_top_layer M7
+set eco_hold_margin 10
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set report_corners {slow typical fast}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_models {slow 0 typical 0 fast 0}
+# The platform gives the strap layers no resistance, which the grid
+# analysis refuses. These are the extraction rules' values.
+set strap_layer_resistance {M8 8.4e-3 M9 8.9e-3}
