@@ -69,6 +69,16 @@ tree that the run was made from.
      - 0
      - 0
      - 6,452
+   * - ``route-top-1``
+     - 9f12b91
+     - top
+     - final, GDS
+     - +134.3
+     - 0
+     - +29.7 (FF +10.0)
+     - 0
+     - 0
+     - n/a
 
 Records:
 
@@ -80,4 +90,5 @@ Records:
    mutants-1
    mutants-2
    route-1
+   route-top-1
    flat-1
