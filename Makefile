@@ -226,6 +226,20 @@ early-top: $(TOP_DIR)/synth/$(TOP).v
 
 $(PART_DIR)/place.def: $(PART_DIR)/place.odb
 
+# CLOCK TREES AND TARGETS
+# Insertion delay, skew and clock-pin slew of each level at SS and FF, and
+# the IR-drop shares and port-register placement against the specification.
+.PHONY: report-clocks check-targets
+report-clocks: final-partition final-top
+	@status=0; for level in partition top; do for corner in slow fast; do \
+	  LEVEL=$$level CORNER=$$corner $(PNR) flow/report_clocks.tcl > $(BUILD_DIR)/clocks.$$level.$$corner.log 2>&1 || status=1; \
+	  grep '^clocks' $(BUILD_DIR)/clocks.$$level.$$corner.log || { echo "clocks $$level $$corner: no result"; status=1; }; \
+	done; done; exit $$status
+
+check-targets:
+	$(PYTHON) flow/check_targets.py --partition-report $(BUILD_DIR)/signoff/$(PARTITION)/report.json \
+	  --top-report $(BUILD_DIR)/signoff/$(TOP)/report.json
+
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run of each
 # (the partition first, since the top's levels check reads its verdict),
@@ -234,7 +248,7 @@ $(PART_DIR)/place.def: $(PART_DIR)/place.odb
 signoff: final-partition final-top
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --out $(BUILD_DIR)/signoff/$(PARTITION)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --out $(BUILD_DIR)/signoff/$(TOP)
-	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing
+	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing report-clocks check-targets
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

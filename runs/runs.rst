@@ -92,3 +92,5 @@ Records:
    route-1
    route-top-1
    flat-1
+   own-checks-1
+   signoff-partition-1
