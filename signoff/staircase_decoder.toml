@@ -30,8 +30,23 @@ lib = { slow = "build/decoder_partition/final/decoder_partition_slow.lib", typic
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "management request into the core domain, address and data held while it is high"
+from = ["u_register_port.request"]
+reason = "four-phase request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_ack"]
+reason = "four-phase acknowledge back into the management domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_write", "u_register_port.access_addr", "u_register_port.access_wdata"]
+reason = "command held from the request's rising edge until it falls; the core uses it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+reason = "read data held while the acknowledge is high; captured only after the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"
@@ -40,9 +55,9 @@ reason = "asynchronous reset ports, each synchronized in its own domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
+reason = "scan flops and chains are inserted after synthesis, and the top's chains run through the partitions' chains"
 
 [[timing.port]]
 name = "scan_*"
@@ -70,3 +85,8 @@ output_ns = [0.0, 0.4]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are word aligned and the interface ignores the two low bits"
