@@ -79,6 +79,16 @@ tree that the run was made from.
      - 0
      - 0
      - n/a
+   * - ``route-top-2``
+     - 9f6d198
+     - top
+     - final, GDS
+     - +188.9
+     - 0
+     - +37.4 (FF +12.5)
+     - 0
+     - 0
+     - 1,932 after synthesis
 
 Records:
 
@@ -91,6 +101,7 @@ Records:
    mutants-2
    route-1
    route-top-1
+   route-top-2
    flat-1
    own-checks-1
    signoff-partition-1
