@@ -105,3 +105,4 @@ Records:
    flat-1
    own-checks-1
    signoff-partition-1
+   signoff-top-1

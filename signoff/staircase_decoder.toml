@@ -55,9 +55,9 @@ reason = "asynchronous reset ports, each synchronized in its own domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis, and the top's chains run through the partitions' chains"
+reason = "scan flops and chains are inserted after synthesis"
 
 [[timing.port]]
 name = "scan_*"
