@@ -58,8 +58,18 @@ module staircase_decoder (
   end
 
   // SCAN
-  // Chains are stitched in layout.
-  assign scan_out = '0;
+  // Core chain p enters partition p, runs through its four chains in series
+  // and leaves at scan_out[p]. The top's own flops are stitched into these
+  // chains in layout, after the partition, and the management chain is
+  // wholly inserted there.
+  logic [PARTITIONS-1:0][3:0]   partition_scan_in;
+  logic [PARTITIONS-1:0][3:0]   partition_scan_out;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_scan
+    assign partition_scan_in[p] = {partition_scan_out[p][2:0], scan_in[p]};
+    assign scan_out[p] = partition_scan_out[p][3];
+  end
+  assign scan_out[6] = 1'b0;
 
   // INGEST
   logic                      beat_valid;
@@ -163,9 +173,6 @@ module staircase_decoder (
   logic [PARTITIONS-1:0][4:0]   stat_skip;
   logic [PARTITIONS-1:0]        stat_drop;
   logic [PARTITIONS-1:0][5:0]   stat_wbq_level;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [PARTITIONS-1:0][3:0]   partition_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // PARTITIONS
   decoder_partition u_partition_0 (
@@ -203,7 +210,7 @@ module staircase_decoder (
     .stat_wbq_level (stat_wbq_level[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
+    .scan_in        (partition_scan_in[0]),
     .scan_out       (partition_scan_out[0])
   );
 
@@ -242,7 +249,7 @@ module staircase_decoder (
     .stat_wbq_level (stat_wbq_level[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
+    .scan_in        (partition_scan_in[1]),
     .scan_out       (partition_scan_out[1])
   );
 
@@ -281,7 +288,7 @@ module staircase_decoder (
     .stat_wbq_level (stat_wbq_level[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
+    .scan_in        (partition_scan_in[2]),
     .scan_out       (partition_scan_out[2])
   );
 
@@ -320,7 +327,7 @@ module staircase_decoder (
     .stat_wbq_level (stat_wbq_level[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
+    .scan_in        (partition_scan_in[3]),
     .scan_out       (partition_scan_out[3])
   );
 
@@ -359,7 +366,7 @@ module staircase_decoder (
     .stat_wbq_level (stat_wbq_level[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
+    .scan_in        (partition_scan_in[4]),
     .scan_out       (partition_scan_out[4])
   );
 
@@ -398,7 +405,7 @@ module staircase_decoder (
     .stat_wbq_level (stat_wbq_level[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
+    .scan_in        (partition_scan_in[5]),
     .scan_out       (partition_scan_out[5])
   );
 
