@@ -19,16 +19,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 lassign $m9_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $rail_stack_cut_pitch
 
 # PARTITION GRID
-# Stacked vias join the partitions' M6 supply pins to the M9 straps that
-# cross them. The M8 straps are kept to the partitions, because over the
-# spine pdngen takes the space between them for unfed rail channels.
+# Each M6 supply stripe of a partition is a pin of its own, joined inside
+# only through the partition's lower grid. M7 straps cross every stripe, so
+# each gets vias every 10.8 um, and the M8 straps carry the current to M9.
+# The M8 straps are kept to the partitions, because over the spine pdngen
+# takes the space between them for unfed rail channels.
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE -halo $grid_halo
+lassign $m7_strap width spacing pitch offset
+add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m8_strap width spacing pitch offset
 add_pdn_stripe -grid partitions -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid partitions -layers {M6 M9}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen
