@@ -7,6 +7,19 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
+# CONTENT STAMPS
+# Stages depend on checksums of their committed inputs, so a stage is redone
+# when an input's content changes and never for its date alone.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sum,$(1)))
+
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 PARTITION := decoder_partition
@@ -70,25 +83,25 @@ mutants:
 PARTITION_STAGES := floorplan macros pins pdn scan place abstract
 PARTITION_DBS := $(foreach stage,$(PARTITION_STAGES),$(PART_DIR)/$(stage).odb)
 
-$(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/$(PARTITION).v flow/partition/floorplan.tcl flow/partition/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES)
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/partition/floorplan.tcl flow/partition/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
 	$(PNR) flow/partition/floorplan.tcl
 
-$(PART_DIR)/macros.odb: $(PART_DIR)/floorplan.odb flow/partition/macros.tcl
+$(PART_DIR)/macros.odb: $(PART_DIR)/floorplan.odb $(call stamp,flow/partition/macros.tcl)
 	$(PNR) flow/partition/macros.tcl
 
-$(PART_DIR)/pins.odb: $(PART_DIR)/macros.odb flow/partition/pins.tcl
+$(PART_DIR)/pins.odb: $(PART_DIR)/macros.odb $(call stamp,flow/partition/pins.tcl)
 	$(PNR) flow/partition/pins.tcl
 
-$(PART_DIR)/pdn.odb: $(PART_DIR)/pins.odb flow/partition/pdn.tcl
+$(PART_DIR)/pdn.odb: $(PART_DIR)/pins.odb $(call stamp,flow/partition/pdn.tcl)
 	$(PNR) flow/partition/pdn.tcl
 
-$(PART_DIR)/scan.odb: $(PART_DIR)/pdn.odb flow/partition/scan.tcl
+$(PART_DIR)/scan.odb: $(PART_DIR)/pdn.odb $(call stamp,flow/partition/scan.tcl)
 	$(PNR) flow/partition/scan.tcl
 
-$(PART_DIR)/place.odb: $(PART_DIR)/scan.odb flow/partition/place.tcl
+$(PART_DIR)/place.odb: $(PART_DIR)/scan.odb $(call stamp,flow/partition/place.tcl)
 	$(PNR) flow/partition/place.tcl
 
-$(PART_DIR)/abstract.odb: $(PART_DIR)/place.odb flow/partition/abstract.tcl
+$(PART_DIR)/abstract.odb: $(PART_DIR)/place.odb $(call stamp,flow/partition/abstract.tcl)
 	$(PNR) flow/partition/abstract.tcl
 
 .PHONY: place-partition check-partition-floorplan picture-partition
@@ -104,24 +117,24 @@ PART_FINAL := $(PART_DIR)/final
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-$(PART_DIR)/cts.odb: $(PART_DIR)/place.odb flow/partition/cts.tcl
+$(PART_DIR)/cts.odb: $(PART_DIR)/place.odb $(call stamp,flow/partition/cts.tcl)
 	$(PNR) flow/partition/cts.tcl
 
-$(PART_DIR)/route.odb: $(PART_DIR)/cts.odb flow/partition/route.tcl
+$(PART_DIR)/route.odb: $(PART_DIR)/cts.odb $(call stamp,flow/partition/route.tcl)
 	$(PNR) flow/partition/route.tcl
 
-$(PART_FINAL)/$(PARTITION).odb: $(PART_DIR)/route.odb flow/partition/final.tcl
+$(PART_FINAL)/$(PARTITION).odb: $(PART_DIR)/route.odb $(call stamp,flow/partition/final.tcl)
 	$(PNR) flow/partition/final.tcl
 
 $(PART_FINAL)/$(PARTITION).def: $(PART_FINAL)/$(PARTITION).odb
 
 # Each timing view is written in a session of its own, one corner loaded.
-$(PART_FINAL)/$(PARTITION)_%.lib: $(PART_FINAL)/$(PARTITION).odb flow/partition/views.tcl
+$(PART_FINAL)/$(PARTITION)_%.lib: $(PART_FINAL)/$(PARTITION).odb $(call stamp,flow/partition/views.tcl)
 	VIEW_CORNER=$* $(PNR) flow/partition/views.tcl
 
 $(PART_FINAL)/$(PARTITION).lef: $(PART_FINAL)/$(PARTITION)_slow.lib
 
-$(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def flow/gds.py
+$(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def $(call stamp,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
@@ -135,39 +148,39 @@ signoff-partition-route: final-partition
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PARTITION).route
 
 # TOP LAYOUT
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/abstract.odb flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/abstract.odb $(call stamp,flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
 	$(PNR) flow/top/floorplan.tcl
 
-$(TOP_DIR)/macros.odb: $(TOP_DIR)/floorplan.odb flow/top/macros.tcl
+$(TOP_DIR)/macros.odb: $(TOP_DIR)/floorplan.odb $(call stamp,flow/top/macros.tcl)
 	$(PNR) flow/top/macros.tcl
 
-$(TOP_DIR)/pins.odb: $(TOP_DIR)/macros.odb flow/top/pins.tcl
+$(TOP_DIR)/pins.odb: $(TOP_DIR)/macros.odb $(call stamp,flow/top/pins.tcl)
 	$(PNR) flow/top/pins.tcl
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pins.odb flow/top/pdn.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pins.odb $(call stamp,flow/top/pdn.tcl)
 	$(PNR) flow/top/pdn.tcl
 
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb flow/top/scan.tcl
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb $(call stamp,flow/top/scan.tcl)
 	$(PNR) flow/top/scan.tcl
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb flow/top/place.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/scan.odb $(call stamp,flow/top/place.tcl)
 	$(PNR) flow/top/place.tcl
 
 TOP_FINAL := $(TOP_DIR)/final
 PART_VIEWS := $(PART_FINAL)/$(PARTITION).lef $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib)
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(PART_VIEWS) flow/top/cts.tcl flow/top/open.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(PART_VIEWS) $(call stamp,flow/top/cts.tcl flow/top/open.tcl)
 	$(PNR) flow/top/cts.tcl
 
-$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl
+$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,flow/top/route.tcl)
 	$(PNR) flow/top/route.tcl
 
-$(TOP_FINAL)/$(TOP).odb: $(TOP_DIR)/route.odb flow/top/final.tcl
+$(TOP_FINAL)/$(TOP).odb: $(TOP_DIR)/route.odb $(call stamp,flow/top/final.tcl)
 	$(PNR) flow/top/final.tcl
 
 $(TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).odb
 
-$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(PART_FINAL)/$(PARTITION).gds flow/gds.py
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(PART_FINAL)/$(PARTITION).gds $(call stamp,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(abspath $(PART_FINAL)/$(PARTITION).lef) \
