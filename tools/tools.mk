@@ -52,10 +52,10 @@ define synthesize
 @tail -n 9 $(@D)/$(1).cell_report.txt
 endef
 
-$(BUILD_DIR)/decoder_partition/synth/decoder_partition.v: tools/synth.tcl flow/cell_report.py $(PARTITION_RTL) $(SDC_DEPENDENCIES)
+$(BUILD_DIR)/decoder_partition/synth/decoder_partition.v: $(call stamp,tools/synth.tcl flow/cell_report.py $(PARTITION_RTL) $(SDC_DEPENDENCIES))
 	$(call synthesize,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),$(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)'))
 
-$(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: tools/synth.tcl flow/cell_report.py $(TOP_RTL) $(SDC_DEPENDENCIES)
+$(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: $(call stamp,tools/synth.tcl flow/cell_report.py $(TOP_RTL) $(SDC_DEPENDENCIES))
 	$(call synthesize,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition)
 
 # EQUIVALENCE
@@ -97,22 +97,22 @@ sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call eq_quote,$(CHECK_LIBS) $(MACRO_LIBS))
 @touch $@
 endef
 
-$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v: $(PARTITION_RTL)
+$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v: $(call stamp,$(PARTITION_RTL))
 	$(call reference,decoder_partition,$(PARTITION_RTL),$(addprefix -G ,$(PARTITION_PARAMS)))
 
-$(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v: $(TOP_RTL)
+$(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v: $(call stamp,$(TOP_RTL))
 	$(call reference,staircase_decoder,$(TOP_RTL),--blackbox decoder_partition)
 
-$(BUILD_DIR)/decoder_partition/eq/synth/pass: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v tools/eqcheck/job.yaml.in
+$(BUILD_DIR)/decoder_partition/eq/synth/pass: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in)
 	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
 
-$(BUILD_DIR)/decoder_partition/eq/placed/pass: $(PARTITION_PLACED_NETLIST) $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v tools/eqcheck/job.yaml.in \
+$(BUILD_DIR)/decoder_partition/eq/placed/pass: $(PARTITION_PLACED_NETLIST) $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in) \
   | $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v
 	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
 
 # With two clocks the checker's pulse guard is off; the crossings are held
 # to their schemes by sign-off instead.
-$(BUILD_DIR)/staircase_decoder/eq/synth/pass: $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v $(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v tools/eqcheck/job.yaml.in
+$(BUILD_DIR)/staircase_decoder/eq/synth/pass: $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v $(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v $(call stamp,tools/eqcheck/job.yaml.in)
 	$(call equivalence,staircase_decoder,$<,$(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v,$(BUILD_DIR)/staircase_decoder/synth/stages,clk mgmt_clk,control_rule: off)
 
 .PHONY: synth-partition synth-top equiv-partition equiv-partition-placed equiv-top
