@@ -73,6 +73,28 @@ if {[worst_corner_slack min] < $eco_hold_margin} {
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
 }
 
+# MARKERS LEFT BY THE INCREMENTAL ROUTE
+# The incremental route around new hold buffers can circle between a few
+# spacing markers on M2. The nets named in the markers lose their wires and
+# are routed again, up to twice.
+for {set round 0} {$round < 2} {incr round} {
+  set report [open $build_dir/route.drc.rpt]
+  set marker_nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  close $report
+  if {[llength $marker_nets] == 0} {
+    break
+  }
+  foreach item $marker_nets {
+    set net [[ord::get_db_block] findNet [string range $item 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: round [expr {$round + 1}], [llength $marker_nets] nets in markers routed again"
+  detailed_route -output_drc $build_dir/route.drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+}
+
 set stage_out route
 source flow/common/save.tcl
 

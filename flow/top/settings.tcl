@@ -101,7 +101,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # columns at the die's centre came one track over.
 set layer_adjustments {M2-M7 0}
 set route_setup_margin 10
-set route_hold_margin 3
+# Hold is repaired to the same margin as after extraction, so that the
+# buffers go in ahead of detailed routing and not as an ECO on its wires.
+set route_hold_margin 10
 set groute_setup_floor -20
 
 # DETAILED ROUTE
