@@ -84,7 +84,9 @@ set route_hold_margin 3
 set groute_setup_floor -20
 
 # DETAILED ROUTE
-set route_bottom_layer M1
+# M1 stays with the cells: a routed M1 jog at a pin widens M1 over the
+# cell's V0 and breaks the rule that the two are equally wide.
+set route_bottom_layer M2
 set route_top_layer M6
 set eco_hold_margin 10
 

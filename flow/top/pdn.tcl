@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 lassign $m9_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $rail_stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $rail_stack_cut_pitch \
+  -min_width_layers $rail_stack_narrow_layers
 
 # PARTITION GRID
 # Each M6 supply stripe of a partition is a pin of its own, joined inside

@@ -52,6 +52,9 @@ set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch {0.114 0.114}
 set m8_m9_cut_pitch 0.114
 set rail_stack_cut_pitch {0.34 0.114}
+# The rails' via stacks keep M5 and M7 at minimum width, since a pad as wide
+# as the M9 strap breaks those layers' maximum width across their direction.
+set rail_stack_narrow_layers {M5 M7}
 
 # ROUTING
 set signal_layers M2-M7
@@ -107,7 +110,9 @@ set route_hold_margin 10
 set groute_setup_floor -20
 
 # DETAILED ROUTE
-set route_bottom_layer M1
+# M1 stays with the cells: a routed M1 jog at a pin widens M1 over the
+# cell's V0 and breaks the rule that the two are equally wide.
+set route_bottom_layer M2
 set route_top_layer M7
 set eco_hold_margin 10
 
