@@ -19,6 +19,7 @@ file mkdir $final_dir
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells $fill_cells $final_dir/$design.v
+write_sdc -no_timestamp $final_dir/$design.sdc
 
 # PARASITICS AND TIMING
 extract_corners $final_dir/$design
