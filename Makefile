@@ -256,11 +256,12 @@ check-targets:
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run of each
 # (the partition first, since the top's levels check reads its verdict),
-# and the project's own checks.
+# and the project's own checks. Each run writes its figures to
+# runs/signoff.csv, which is committed with the run's record.
 .PHONY: signoff
 signoff: final-partition final-top
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --out $(BUILD_DIR)/signoff/$(PARTITION)
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --out $(BUILD_DIR)/signoff/$(TOP)
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --record --out $(BUILD_DIR)/signoff/$(PARTITION)
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --record --out $(BUILD_DIR)/signoff/$(TOP)
 	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing report-clocks check-targets
 
 # CONTINUOUS INTEGRATION
