@@ -89,6 +89,36 @@ tree that the run was made from.
      - 0
      - 0
      - 1,932 after synthesis
+   * - ``route-top-3``
+     - 7fb5e7d
+     - top
+     - final, GDS
+     - +260.0
+     - 0
+     - +28.6 (FF +10.1)
+     - 0
+     - 0
+     - 2,721
+   * - ``route-2``
+     - 058184a
+     - partition
+     - final, GDS, views
+     - +109.3
+     - 0
+     - +19.3 (FF +9.9)
+     - 0
+     - 0
+     - n/a
+   * - ``route-top-4``
+     - 058184a
+     - top
+     - final, GDS
+     - +199.1
+     - 0
+     - +30.8 (FF +10.1)
+     - 0
+     - 0
+     - n/a
 
 Records:
 
@@ -106,3 +136,7 @@ Records:
    own-checks-1
    signoff-partition-1
    signoff-top-1
+   signoff-partition-2
+   signoff-top-2
+   route-top-3
+   route-2
