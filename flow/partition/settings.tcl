@@ -49,6 +49,7 @@ set top_routing_layer M6
 
 # PLACEMENT
 set place_density 0.62
+set port_register_skip {clk scan_en test_mode scan_in scan_out}
 set detail_max_displacement 40
 
 # SCAN
