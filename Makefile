@@ -253,6 +253,13 @@ check-targets:
 	$(PYTHON) flow/check_targets.py --partition-report $(BUILD_DIR)/signoff/$(PARTITION)/report.json \
 	  --top-report $(BUILD_DIR)/signoff/$(TOP)/report.json
 
+# SLVT SHARE OF THE ROUTED NETLISTS
+.PHONY: slvt-share
+slvt-share: final-partition final-top
+	@set -o pipefail; status=0; for netlist in $(PART_FINAL)/$(PARTITION).v $(TOP_FINAL)/$(TOP).v; do \
+	  echo "slvt: $$netlist"; $(PYTHON) flow/cell_report.py $$netlist --max-slvt $(SLVT_MAX_PERCENT) | tail -n 2 || status=1; \
+	done; exit $$status
+
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run of each
 # (the partition first, since the top's levels check reads its verdict),
@@ -262,7 +269,7 @@ check-targets:
 signoff: final-partition final-top
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --record --out $(BUILD_DIR)/signoff/$(PARTITION)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --record --out $(BUILD_DIR)/signoff/$(TOP)
-	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing report-clocks check-targets
+	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing report-clocks slvt-share check-targets
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
