@@ -40,15 +40,19 @@ set pin_groups {
 
 # POWER
 # Signals stay on M1 to M7, so the grid above the rails is M8 and M9, with
-# M7 straps over the partitions alone. The cut pitches keep the via arrays
-# at the spacing that the rule deck asks for, which is wider than the
+# M7 straps over the partitions alone. The IR analysis draws each
+# partition's current from its M6 stripes at the partition's centre line,
+# so a VSS and VDD pair of M7 straps (offset from the partition's edge) and
+# of M9 straps (a seventh of the 139.968 um column pitch, so the pattern
+# repeats at every column) straddle that line. The cut pitches keep the via
+# arrays at the spacing that the rule deck asks for, which is wider than the
 # technology LEF's.
 set supply_pin_layer M9
 set rail_pitch 0.54
-set m7_strap {0.544 0.544 10.8 2.7}
-set m8_strap {1.6 1.6 21.6 5.0}
-set m9_strap {1.6 1.6 21.6 5.0}
-set m6_m7_cut_pitch {0.34 0.08}
+set m7_strap {0.544 0.544 10.8 9.986}
+set m8_strap {1.6 3.8 10.8 5.0}
+set m9_strap {1.6 1.6 19.996 11.588}
+set m6_m7_cut_pitch {0.078 0.078}
 set m7_m8_cut_pitch {0.114 0.114}
 set m8_m9_cut_pitch 0.114
 set rail_stack_cut_pitch {0.34 0.114}
