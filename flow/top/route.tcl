@@ -32,7 +32,11 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/groute.timing.rpt
 
 # REPAIR ON THE GLOBAL ROUTES
+# Slew and capacitance are repaired again on the routed wires. The scan
+# enable's branches at the spine's east end met the slew limit at placement
+# and missed it once routed.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
