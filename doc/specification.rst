@@ -754,6 +754,19 @@ review added, about 2,000 flops.
      - about 400 x 280 um
      - 430.70 x 314.28 um
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b2a305``, whose change wires each core scan
+chain through its partition's four chains exactly as the layout stitches
+them. From there on, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+
+The outline is fixed with the RTL. The partition is square at 54% starting
+utilization, counted as standard cells plus macros over the core, which
+gives a core of 124.74 um (53.8% at the floorplan) and a die of 129.06 um.
+The top's die is 430.70 x 314.28 um.
+
 Floorplan
 ---------
 
@@ -769,8 +782,13 @@ Top. The die is 430.70 x 314.28 um, larger than the 400 x 280 um first
 estimated because the partition grew. Six partitions in two rows of three face
 a spine of about 35 um for about 500 horizontal wires on M4 and M6. Channels
 between partitions and at the die edge are plain and at most 12 um. The top
-routes signals on M1 to M7 and power on M8 and M9, with stacked vias down to
-the partitions' M6 pins.
+routes signals on M1 to M7 and power on M8 and M9. Over each partition, M7
+straps every 10.8 um cross all of its M6 supply stripes, which are separate
+pins, and M8 straps every 10.8 um carry the current up to the M9 straps,
+which repeat every 19.996 um. One pair of M7 straps and one pair of M9
+straps straddle each partition's centre line. Over the spine, the M9 straps
+reach the M1 and M2 rails by stacked vias. The block's supply pins are the
+M9 straps, where the chip's grid joins it.
 
 Power and IR drop
 -----------------
