@@ -1,0 +1,108 @@
+Staircase FEC decoder integration notes
+=======================================
+
+The decoder is handed over as one hard block, ``staircase_decoder``, which
+holds six copies of the hardened partition ``decoder_partition``. The
+behaviour at the ports and the register map are given in the interface notes
+(*Staircase FEC decoder interface*). These notes cover what the chip needs to
+place, power, time and test the block.
+
+Hand-off views
+--------------
+
+``make final-partition final-top`` builds every view from a clean checkout.
+Each level writes its views into ``build/<level>/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - layout
+     - ``decoder_partition.gds``, ``.def``, ``.odb``
+     - ``staircase_decoder.gds`` with the partitions merged, ``.def``, ``.odb``
+   * - abstract
+     - ``decoder_partition.lef``
+     - taken from the DEF by the chip flow
+   * - timing
+     - ``decoder_partition_{slow,typical,fast}.lib``, each written in a session
+       with one corner loaded
+     - flat timing of both levels (``make flat-timing``)
+   * - netlist
+     - ``decoder_partition.v``
+     - ``staircase_decoder.v``
+   * - parasitics
+     - ``decoder_partition_{slow,typical,fast}.spef``
+     - ``staircase_decoder_{slow,typical,fast}.spef``
+   * - constraints
+     - ``decoder_partition.sdc`` (functional mode, as used at the final stage)
+       and ``constraints/decoder_partition.{func,shift}.sdc``
+     - ``staircase_decoder.sdc`` and ``constraints/staircase_decoder.{func,shift}.sdc``
+
+The SRAMs are ASAP7 ``fakeram_256x64`` and ``fakeregfile_128x64``. Their
+Liberty is a single typical view, so their timing in every corner, and the
+power figures that include them, are estimates. The register file has no
+layout, and its cell stays empty in the GDS.
+
+Outline and pins
+----------------
+
+The die is 430.70 x 314.28 um. Signals use M1 to M7, and M8 and M9 carry
+the block's power grid. All signal pins are on M4: the ingest bus, clocks,
+resets, test ports and the register port on the west edge, and the egress
+bus and scan outputs on the east edge.
+
+Power
+-----
+
+The supply pins are the M9 straps of VDD and VSS, 1.6 um wide, one pair
+every 19.996 um. The chip's grid must join every strap. Sign-off feeds the
+grid over these straps and reads a drop of 1.18% on VDD and 1.14% on VSS at the top (run
+``signoff-release-2``),
+with each partition's own 0.67% on top of that. The 3% limit on each rail
+is shared as 1% for the partition and 2% for the top, so the chip's grid
+above M9 may add no more than the margin left. The block draws about
+0.33 W at TT with the workload of the bench (six partitions of 53 mW and
+the spine's 8 mW).
+
+Clocks and constraints
+----------------------
+
+``clk`` runs at 1.0 GHz and ``mgmt_clk`` at 200 MHz, asynchronous to it.
+Both enter on the west edge. The clock trees are built inside the block, so
+the chip sees only the insertion delay at each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS, min / mean / max
+     - insertion at FF, min / mean / max
+   * - ``clk`` to the top's registers
+     - 370 / 383 / 395 ps
+     - 220 / 229 / 237 ps
+   * - ``clk`` to the partitions' pins
+     - 172 to 194 ps
+     - 102 to 121 ps
+   * - ``mgmt_clk``
+     - 63 / 64 / 65 ps
+     - 37 / 38 / 39 ps
+
+These figures are from ``make report-clocks`` in run ``signoff-release-2``.
+
+The SDC sets the ingest inputs at 450 ps and the egress outputs at 400 ps
+on ``clk``, and the register port at 2.5 ns each way on ``mgmt_clk``. Both
+resets are asynchronous at the port and synchronized inside. The register
+port is a four-phase handshake and may be driven from any clock.
+
+Test
+----
+
+``shift`` mode sets ``scan_en`` and ``test_mode`` to 1 and runs both clocks
+at 100 MHz. There are seven chains. Core chain p (``scan_in[p]`` to
+``scan_out[p]``, p from 0 to 5) runs through the four chains of partition p
+(4 x 2,019 flops) and then 747 of the top's flops, 8,823 flops in all. Chain
+6 holds the 81 flops of the ``mgmt_clk`` domain. The scan flops have an
+inverting output, so each chain inverts at every stage. ``make scan-top``
+shifts a pattern through every chain of the placed netlists.
