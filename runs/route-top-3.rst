@@ -38,4 +38,5 @@ marker lose their wires and are routed again (commit 7fb5e7d).
 
 The grid: 12 via arrays now join each of the 47 M6 supply stripes of a
 partition (previously 11 of 23 VDD and 18 of 24 VSS stripes had any). Sign-off
-read the top's IR drop as 0.89% on each rail in ``signoff-top-2``.
+read the top's IR drop as 0.89% on each rail in ``signoff-top-2``, a figure that left the
+partitions' power out (see ``signoff-release-1``).

@@ -119,6 +119,36 @@ tree that the run was made from.
      - 0
      - 0
      - n/a
+   * - ``route-3``
+     - 25adc2d
+     - partition
+     - final, GDS, views
+     - +69.5
+     - 0
+     - +27.5 (FF +10.0)
+     - 0
+     - 0
+     - 6,488
+   * - ``route-top-5``
+     - 25adc2d
+     - top
+     - final, GDS
+     - +128.8
+     - 0
+     - +24.7 (FF +10.1)
+     - 0
+     - 0
+     - n/a
+   * - ``route-top-6``
+     - 4f2a843
+     - top
+     - final, GDS
+     - +130.5
+     - 0
+     - +28.4 (FF +10.0)
+     - 0
+     - 0
+     - 2,872
 
 Records:
 
@@ -140,3 +170,6 @@ Records:
    signoff-top-2
    route-top-3
    route-2
+   route-3
+   signoff-release-1
+   signoff-release-2

@@ -59,9 +59,11 @@ What it settled:
 * equiv and rtl now pass. The partitions' scan inputs match between RTL and
   layout, and the 11 counter-sum registers that were undecided are proved
   (4 of 15,148 compare points rest on random cycles, which rtl allows).
-* The IR drop of the top is 0.886% on VDD and 0.888% on VSS, at spine cells
-  (a clock buffer at 41.5, 169.8 um), against 6.85% and 3.86% at partition 1
-  in ``signoff-top-1``. The worst node is no longer on a partition.
+* The IR drop read 0.886% on VDD and 0.888% on VSS, at spine cells (a
+  clock buffer at 41.5, 169.8 um). This figure leaves the partitions out:
+  their nodes sat at 0.700 V, because the partition's own run on the
+  rebuilt GDS had not finished when this run started, so no partition
+  power was counted. ``signoff-release-1`` shows the drop with it.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +71,10 @@ What it settled:
    * - figure
      - signoff-top-1
      - signoff-top-2
-   * - IR drop, VDD
+   * - IR drop, VDD (partitions' power left out in signoff-top-2)
      - 6.85%
      - 0.89%
-   * - IR drop, VSS
+   * - IR drop, VSS (the same)
      - 3.86%
      - 0.89%
    * - macro inputs that differ from the RTL
