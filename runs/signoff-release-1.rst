@@ -10,6 +10,7 @@ failed first.
 The partition passes:
 
 .. code-block:: text
+
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
