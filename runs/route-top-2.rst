@@ -1,5 +1,5 @@
 route-top-2: the top rebuilt on the current RTL, and flat timing again
-=====================================================================
+======================================================================
 
 Commit 9f6d198 (flow and RTL unchanged since effe39b): the first top route (``route-top-1``)
 was built from a netlist older than the register port's and the output
