@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+[[goal]]
+figure = "die_area_um2"
+min = 16600
+max = 16700

@@ -51,3 +51,7 @@ min = 384
 figure = "bench_latency_cycles"
 min = 2880
 max = 2944
+
+[[goal]]
+figure = "die_area_um2"
+max = 135400
