@@ -687,8 +687,14 @@ register to its pin, and 600 ps outside. The outside budget covers:
   reach 85 ps on this kit before the top is balanced to the partition.
 
 That is about 200 ps of delay against 600. Inside, a pin-to-register path is
-a buffer and a flop setup, about 150 ps against 400. ``part_id`` is tied at
-the top and is timed as an ordinary input. In the SDC the partition's ports
+a buffer and a flop setup, about 150 ps against 400. Every input lands in a
+plain flop with nothing but buffers ahead of it. The synchronous reset of the
+strobes (``ing_valid``, ``msg_rx_valid``, ``msg_tx_credit``, the ``seq_``
+strobes) is applied behind those flops, with the registered reset, and the
+owner select compares the registered ``ing_owner`` with a one-hot mask held
+from the registered ``part_id``. Both act in the same cycle as before, so the
+schedule, the bank phase and the output latency are unchanged. ``part_id`` is
+tied at the top and is timed as an ordinary input. In the SDC the partition's ports
 carry an input and output delay of 600 ps against the mean clock arrival.
 
 Partition units

@@ -51,59 +51,74 @@ module decoder_partition #(
   localparam int SOLVER_LATENCY = 10;
 
   // INPUT PORT REGISTERS
+  // Every input lands in a plain flop. The synchronous reset and the owner
+  // select act behind these flops, so a port sees no logic ahead of its
+  // register and no cycle is added.
   logic         rst_q;
   logic [2:0]   part_id_q;
-  logic         ing_valid_q;
+  logic         ing_valid_port_q;
   logic [127:0] ing_data_q;
   logic [9:0]   grid_cycle;
   logic [5:0]   grid_block;
-  logic         ing_own_q;
+  logic [5:0]   ing_owner_q;
   logic [3:0]   ing_index_q;
   logic [2:0]   ing_beat_q;
-  logic         seq_pass_start_q;
+  logic         seq_pass_start_port_q;
   logic [1:0]   seq_pass_id_q;
   logic [2:0]   seq_pair_slot_q;
-  logic         seq_pair_valid_q;
-  logic         flush_q;
-  logic [5:0]   msg_tx_credit_q;
-  logic         msg_rx_valid_q;
+  logic         seq_pair_valid_port_q;
+  logic         seq_flush_port_q;
+  logic [5:0]   msg_tx_credit_port_q;
+  logic         msg_rx_valid_port_q;
   logic [31:0]  msg_rx_data_q;
-  logic [7:0]   owner_select;
-
-  // part_id 6 and 7 own no row
-  assign owner_select = {2'b00, ing_owner};
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
     part_id_q <= part_id;
+    ing_valid_port_q <= ing_valid;
     ing_data_q <= ing_data;
     grid_cycle <= ing_cycle;
     grid_block <= ing_block;
-    ing_own_q <= owner_select[part_id];
+    ing_owner_q <= ing_owner;
     ing_index_q <= ing_index;
     ing_beat_q <= ing_beat;
-    seq_pair_slot_q <= seq_pair_slot;
+    seq_pass_start_port_q <= seq_pass_start;
     seq_pass_id_q <= seq_pass_id;
+    seq_pair_slot_q <= seq_pair_slot;
+    seq_pair_valid_port_q <= seq_pair_valid;
+    seq_flush_port_q <= seq_flush;
+    msg_tx_credit_port_q <= msg_tx_credit;
+    msg_rx_valid_port_q <= msg_rx_valid;
     msg_rx_data_q <= msg_rx_data;
   end
 
+  // OWNER SELECT
+  // part_id is strapped, so its one-hot mask is held in a register of its
+  // own; part_id 6 and 7 own no row.
+  logic [5:0]   owner_mask;
+  logic         ing_own_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ing_valid_q <= 1'b0;
-      seq_pass_start_q <= 1'b0;
-      seq_pair_valid_q <= 1'b0;
-      flush_q <= 1'b0;
-      msg_tx_credit_q <= '0;
-      msg_rx_valid_q <= 1'b0;
-    end else begin
-      ing_valid_q <= ing_valid;
-      seq_pass_start_q <= seq_pass_start;
-      seq_pair_valid_q <= seq_pair_valid;
-      flush_q <= seq_flush;
-      msg_tx_credit_q <= msg_tx_credit;
-      msg_rx_valid_q <= msg_rx_valid;
-    end
+    for (int owner = 0; owner < 6; owner++)
+      owner_mask[owner] <= (part_id_q == 3'(owner));
   end
+
+  assign ing_own_q = |(ing_owner_q & owner_mask);
+
+  // SYNCHRONOUS RESET OF THE STROBES
+  logic         ing_valid_q;
+  logic         seq_pass_start_q;
+  logic         seq_pair_valid_q;
+  logic         flush_q;
+  logic [5:0]   msg_tx_credit_q;
+  logic         msg_rx_valid_q;
+
+  assign ing_valid_q = ing_valid_port_q & ~rst_q;
+  assign seq_pass_start_q = seq_pass_start_port_q & ~rst_q;
+  assign seq_pair_valid_q = seq_pair_valid_port_q & ~rst_q;
+  assign flush_q = seq_flush_port_q & ~rst_q;
+  assign msg_tx_credit_q = rst_q ? 6'd0 : msg_tx_credit_port_q;
+  assign msg_rx_valid_q = msg_rx_valid_port_q & ~rst_q;
 
   // ROW STORE
   logic         rwb_valid;
