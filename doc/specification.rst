@@ -738,6 +738,14 @@ corrected here instead. The solver and the Chien and Forney unit take about
 13,000 cells between them, and the two column accumulator banks, which the
 review added, about 2,000 flops.
 
+The specification's limits give each level a planned size in cells (48,000
+for the partition, 28,000 for the top's own logic). That figure is the size
+against which synthesis is held by a ratio, not a target to meet. It is
+twice the estimate because synthesis settings alone move the count by about
+half. The partition's measured size above is the planned size as corrected
+by the sizing rule, with CHIEN_WIDTH at 24, the least that keeps four passes
+a block period, and is not an open item.
+
 .. list-table::
    :header-rows: 1
 
