@@ -58,6 +58,18 @@ $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v: $(call stamp,tools/syn
 $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: $(call stamp,tools/synth.tcl flow/cell_report.py $(TOP_RTL) $(SDC_DEPENDENCIES))
 	$(call synthesize,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition)
 
+# LATE CHANGE
+# The partition's RTL with the ECO's patches applied, in a copy that the
+# Makefile prepares, synthesized with the frozen design's script.
+ECO_BUILD_DIR ?= $(BUILD_DIR)/eco
+ECO_PARTITION_RTL = $(patsubst rtl/%,$(ECO_BUILD_DIR)/rtl/%,$(PARTITION_RTL))
+
+$(ECO_BUILD_DIR)/decoder_partition/synth/decoder_partition.v: $(ECO_BUILD_DIR)/rtl/patched $(call stamp,tools/synth.tcl flow/cell_report.py $(SDC_DEPENDENCIES))
+	$(call synthesize,decoder_partition,$(ECO_PARTITION_RTL),$(SYNTH_SDC_PARTITION),$(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)'))
+
+.PHONY: synth-eco
+synth-eco: $(ECO_BUILD_DIR)/decoder_partition/synth/decoder_partition.v
+
 # EQUIVALENCE
 # The checker refuses inputs that lie in its working folder or behind a
 # symbolic link (build/ is one), so it runs in the real folder with its
