@@ -80,8 +80,6 @@ mutants:
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only mutants --out $(BUILD_DIR)/signoff/$(TOP).mutants
 
 # PARTITION LAYOUT
-PARTITION_STAGES := floorplan macros pins pdn scan place abstract
-PARTITION_DBS := $(foreach stage,$(PARTITION_STAGES),$(PART_DIR)/$(stage).odb)
 
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/partition/floorplan.tcl flow/partition/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
 	$(PNR) flow/partition/floorplan.tcl
@@ -101,8 +99,11 @@ $(PART_DIR)/scan.odb: $(PART_DIR)/pdn.odb $(call stamp,flow/partition/scan.tcl)
 $(PART_DIR)/place.odb: $(PART_DIR)/scan.odb $(call stamp,flow/partition/place.tcl)
 	$(PNR) flow/partition/place.tcl
 
-$(PART_DIR)/abstract.odb: $(PART_DIR)/place.odb $(call stamp,flow/partition/abstract.tcl)
+# The placed partition's abstract and slow view, on which the top is placed.
+$(PART_DIR)/$(PARTITION).lef: $(PART_DIR)/place.odb $(call stamp,flow/partition/abstract.tcl)
 	$(PNR) flow/partition/abstract.tcl
+
+$(PART_DIR)/$(PARTITION)_ss.lib: $(PART_DIR)/$(PARTITION).lef
 
 .PHONY: place-partition check-partition-floorplan picture-partition
 place-partition: $(PART_DIR)/place.odb
@@ -134,12 +135,16 @@ $(PART_FINAL)/$(PARTITION)_%.lib: $(PART_FINAL)/$(PARTITION).odb $(call stamp,fl
 
 $(PART_FINAL)/$(PARTITION).lef: $(PART_FINAL)/$(PARTITION)_slow.lib
 
+define PARTITION_GDS
+$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+  --gds $(foreach vt,R L SL SRAM,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --allow-empty 'fake(ram|regfile)_.*'
+endef
+
 $(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def $(call stamp,flow/gds.py)
-	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
-	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
-	  --gds $(foreach vt,R L SL SRAM,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --allow-empty 'fake(ram|regfile)_.*'
+	$(PARTITION_GDS)
 
 .PHONY: final-partition signoff-partition-route
 final-partition: $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib) $(PART_FINAL)/$(PARTITION).lef $(PART_FINAL)/$(PARTITION).gds
@@ -148,7 +153,7 @@ signoff-partition-route: final-partition
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PARTITION).route
 
 # TOP LAYOUT
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/abstract.odb $(call stamp,flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION)_ss.lib $(call stamp,flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
 	$(PNR) flow/top/floorplan.tcl
 
 $(TOP_DIR)/macros.odb: $(TOP_DIR)/floorplan.odb $(call stamp,flow/top/macros.tcl)
@@ -180,12 +185,15 @@ $(TOP_FINAL)/$(TOP).odb: $(TOP_DIR)/route.odb $(call stamp,flow/top/final.tcl)
 
 $(TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).odb
 
+# $(call top_gds,PARTITION FINAL FOLDER)
+top_gds = $(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(abspath $(1)/$(PARTITION).lef) \
+  --gds $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --blocks $(1)/$(PARTITION).gds
+
 $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(PART_FINAL)/$(PARTITION).gds $(call stamp,flow/gds.py)
-	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
-	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(abspath $(PART_FINAL)/$(PARTITION).lef) \
-	  --gds $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --blocks $(PART_FINAL)/$(PARTITION).gds
+	$(call top_gds,$(PART_FINAL))
 
 .PHONY: final-top
 final-top: $(TOP_FINAL)/$(TOP).gds
@@ -198,6 +206,54 @@ check-top-floorplan: $(TOP_DIR)/place.odb
 
 picture-top: $(TOP_DIR)/place.odb
 	LEVEL=top STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# LATE CHANGE
+# The frozen RTL stays in rtl/. The ECO's patches apply to a copy, which
+# synthesis reads.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_BUILD_DIR)/rtl/patched: $(call stamp,$(wildcard rtl/*.sv) $(ECO_PATCHES))
+	rm -rf $(@D) && mkdir -p $(@D) && cp rtl/*.sv $(@D)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD_DIR) < $$patch || exit 1; done
+	touch $@
+
+# The ECO is a stage on the frozen partition's final database. The cones of
+# the changed registers come from the new netlist; every view is then
+# written again by the frozen design's own final and view scripts.
+ECO_REGISTERS := u_correction_unit.apply_q
+ECO_DIR := $(ECO_BUILD_DIR)/$(PARTITION)
+ECO_FINAL := $(ECO_DIR)/final
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth/$(PARTITION).v $(PART_FINAL)/$(PARTITION).odb $(call stamp,flow/eco/cone.py)
+	$(PYTHON) flow/eco/cone.py --new $< --frozen $(PART_FINAL)/$(PARTITION).v \
+	  $(addprefix --register ,$(ECO_REGISTERS)) --out $@
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/patch.tcl $(call stamp,flow/eco/eco.tcl)
+	BUILD_DIR=$(ECO_BUILD_DIR) FROZEN_DIR=$(PART_FINAL) ECO_PATCH=$< $(PNR) flow/eco/eco.tcl
+
+$(ECO_FINAL)/$(PARTITION).odb: $(ECO_DIR)/route.odb $(call stamp,flow/partition/final.tcl)
+	BUILD_DIR=$(ECO_BUILD_DIR) $(PNR) flow/partition/final.tcl
+
+$(ECO_FINAL)/$(PARTITION).def: $(ECO_FINAL)/$(PARTITION).odb
+
+$(ECO_FINAL)/$(PARTITION)_%.lib: $(ECO_FINAL)/$(PARTITION).odb $(call stamp,flow/partition/views.tcl)
+	BUILD_DIR=$(ECO_BUILD_DIR) VIEW_CORNER=$* $(PNR) flow/partition/views.tcl
+
+$(ECO_FINAL)/$(PARTITION).lef: $(ECO_FINAL)/$(PARTITION)_slow.lib
+
+$(ECO_FINAL)/$(PARTITION).gds: $(ECO_FINAL)/$(PARTITION).def $(call stamp,flow/gds.py)
+	$(PARTITION_GDS)
+
+# The top keeps its own frozen layout and merges the ECO'd partition.
+ECO_TOP_FINAL := $(ECO_BUILD_DIR)/$(TOP)/final
+
+$(ECO_TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(ECO_FINAL)/$(PARTITION).gds $(ECO_FINAL)/$(PARTITION).lef $(call stamp,flow/gds.py)
+	@mkdir -p $(@D)
+	$(call top_gds,$(ECO_FINAL))
+
+.PHONY: eco-partition eco-top
+eco-partition: $(foreach c,slow typical fast,$(ECO_FINAL)/$(PARTITION)_$(c).lib) $(ECO_FINAL)/$(PARTITION).lef $(ECO_FINAL)/$(PARTITION).gds
+eco-top: eco-partition $(ECO_TOP_FINAL)/$(TOP).gds
 
 # OWN CHECKS OF THE NETLISTS
 # Scan shift through every chain of the placed netlists, and a four-state
