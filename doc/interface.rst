@@ -253,6 +253,13 @@ ignore writes. ``reg_addr[1:0]`` is ignored.
 
 Counters are 32 bits, wrap, and are cleared by the core reset only.
 
+With the late change (see "Late change: final-pass rejection"), a decode in
+pass 4 that locates four errors is rejected. It counts in ``FAILED`` and not
+in ``CORRECTED`` or ``SYMBOLS``, sends no correction, and its located bytes
+leave uncorrected unless a crossing codeword corrects them later. The output
+and every counter then equal the reference model's with its
+``reject_final_four`` option on. No port or register changes.
+
 Resets and the register port
 ----------------------------
 

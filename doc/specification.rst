@@ -64,7 +64,8 @@ the 192 valid exponents 0 to 191. The decode:
 
 A decode is applied or rejected as a whole. The late change (the window's
 final pass rejects a decode that locates more than three errors) is not part
-of the frozen design and is described in the ECO notes.
+of the frozen design and is described in "Late change: final-pass
+rejection".
 
 Partitioning
 ------------
