@@ -70,6 +70,35 @@ bench-partition:
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP).bench
 
+# FULL OUTPUT COMPARISON
+# Every bench run again, with the omission monitor bound into the decoder.
+# The model repeats the run's skipped codewords and dropped write-backs and
+# must then match every output cycle. The overload run must have some.
+OMISSION_DIR := $(BUILD_DIR)/omissions
+OMISSION_TESTS := workload errors align overload reset_core reset_both reset_transfer
+OMISSION_EXPECTED := overload
+OMISSION_RUN_LIMIT_S ?= 300
+
+.PHONY: bench-omissions
+bench-omissions:
+	@rm -rf $(OMISSION_DIR) && mkdir -p $(OMISSION_DIR)
+	@printf '%s\n' $(TOP_RTL) sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+	  tb/staircase_tb.sv tb/omission_monitor.sv > $(OMISSION_DIR)/files.f
+	@status=0; for test in $(OMISSION_TESTS); do \
+	  run=$(OMISSION_DIR)/$$test; expect=; \
+	  case " $(OMISSION_EXPECTED) " in *" $$test "*) expect=--expect-omissions;; esac; \
+	  timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(OMISSION_DIR)/files.f --top staircase_tb +test=$$test +period_ns=1.0 \
+	    +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1; sim_status=$$?; \
+	  if [ $$sim_status -eq 0 ] && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log; then \
+	    echo "bench $$test: BENCH PASS"; \
+	  else \
+	    echo "bench $$test: exit $$sim_status, no BENCH PASS (see $$run.log)"; status=1; \
+	  fi; \
+	  $(PYTHON) model/compare_omissions.py --name $$test --stream $$run.stream --omissions $$run.omissions $$expect \
+	    > $$run.compare 2>&1 || status=1; \
+	  cat $$run.compare; \
+	done; exit $$status
+
 # Mutants are drawn over every module of the top's RTL, the partition's
 # included, so one run at the top covers both levels.
 .PHONY: coverage mutants

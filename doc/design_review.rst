@@ -137,6 +137,8 @@ in its row. Testbench runs are named by their ``+test`` argument.
        stops comparing the output, so exactly the riskiest traffic goes
        unchecked.
      - major
-     - Open. The testbench cannot see which codeword was skipped. Blocks
-       that no skip or drop can reach are still compared.
-     - ``overload``: blocks after the stressed window, bit exact
+     - A monitor logs each skipped codeword and each dropped write-back,
+       and the reference model repeats them. ``make bench-omissions``
+       compares every output cycle of every run.
+     - ``overload``: 12 blocks bit exact with 6 skips and 70 drops, the 70
+       uncorrected bytes equal to the drops (run ``bench-omissions-1``)

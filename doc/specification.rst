@@ -456,9 +456,16 @@ change the result. Only pass 4 skips codewords, and only after 496, so the
 output delay never moves. Counters record stall cycles, late passes, skipped
 codewords and dropped write-backs.
 
-The reference model describes the decode without skips or drops. The
-testbench compares the output with it bit for bit whenever the skip and drop
-counters stay at zero.
+The reference model describes the decode without skips or drops, and can
+repeat a given list of them. A monitor bound into the decoder logs each
+skipped codeword (period, pass, pair, codeword index and partition) and each
+dropped write-back (block, row, column, value and partition) in the cycle it
+happens, with the port stream. ``make bench-omissions`` replays every bench
+run through the model with exactly those omissions. Every output cycle must
+match bit for bit, the bytes that leave uncorrected must be exactly the
+dropped write-backs, and ``SKIPPED`` and ``DROPPED`` must equal the logged
+counts. The monitor stays out of the sign-off bench, which may neither write
+files nor reach inside the design.
 
 Alignment
 ~~~~~~~~~

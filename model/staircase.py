@@ -1,4 +1,4 @@
-"""Reference model of the staircase FEC decoder, without skipped codewords or dropped write-backs."""
+"""Reference model of the staircase FEC decoder, optionally with the design's skipped codewords and dropped write-backs."""
 
 import collections
 import random
@@ -230,13 +230,51 @@ def beat_of(block, grid_cycle):
     return int.from_bytes(block[row][BEAT_BYTES * beat:BEAT_BYTES * (beat + 1)], "little")
 
 
+# OMISSIONS
+
+# A skipped codeword is named by its decode, a dropped write-back by the byte
+# and value that it would have corrected. Both carry the time of the grid
+# start, since period and block numbers count from there.
+Skip = collections.namedtuple("Skip", "grid period pass_number index")
+Drop = collections.namedtuple("Drop", "grid block row column value")
+
+
+class Omissions:
+    def __init__(self, skips=(), drops=()):
+        self.skips = collections.Counter(skips)
+        self.drops = collections.Counter(drops)
+
+    @staticmethod
+    def _take(table, key):
+        if table[key] > 0:
+            table[key] -= 1
+            return True
+        return False
+
+    def take_skip(self, key):
+        return self._take(self.skips, key)
+
+    def take_drop(self, key):
+        return self._take(self.drops, key)
+
+    def unused(self):
+        """Skips and drops that met no decode or correction of the run."""
+        return sorted(self.skips.elements()), sorted(self.drops.elements())
+
+
 # DECODER
 
+# With omissions, a skipped codeword is not decoded in that pass. A dropped
+# write-back still corrects the block that later decodes see, as the
+# syndrome messages do in the design, and only the block that leaves keeps
+# the byte uncorrected.
 class StaircaseModel:
-    def __init__(self, trace=None):
+    def __init__(self, trace=None, omissions=None):
         self.trace = trace
+        self.omissions = omissions
         self.time = 0
         self.grid_start = None
+        self.grid_starts = []
         self.counters = {"blocks": 0, "decoded": 0, "corrected": 0, "failed": 0,
                          "symbols": 0, "align_lost": 0}
         self.period_reads = []
@@ -246,9 +284,11 @@ class StaircaseModel:
         self.blocks = {}
         self.received = set()
         self.incoming = None
+        self.withheld = {}
 
     def _start_grid(self, time):
         self.grid_start = time
+        self.grid_starts.append(time)
         self.incoming = []
 
     def _lose_alignment(self):
@@ -288,7 +328,10 @@ class StaircaseModel:
         leaving = period - 5
         beat = IDLE
         if leaving in self.received:
-            beat = (1, int(grid_cycle == 0), beat_of(self.blocks[leaving], grid_cycle))
+            data = beat_of(self.blocks[leaving], grid_cycle)
+            if leaving in self.withheld:
+                data ^= self._withheld_mask(leaving, grid_cycle)
+            beat = (1, int(grid_cycle == 0), data)
 
         if grid_cycle == PERIOD - 1:
             self._end_period(period)
@@ -314,11 +357,23 @@ class StaircaseModel:
         for number in [number for number in self.blocks if number < period - 4]:
             del self.blocks[number]
             self.received.discard(number)
+            self.withheld.pop(number, None)
+
+    def _withheld_mask(self, number, grid_cycle):
+        row, beat = divmod(grid_cycle, BEATS_PER_ROW)
+        mask = 0
+        for (held_row, column), value in self.withheld[number].items():
+            if held_row == row and column // BEAT_BYTES == beat:
+                mask |= value << (8 * (column % BEAT_BYTES))
+        return mask
 
     def _decode_pair(self, period, pass_number, first):
         older = self.blocks[first]
         newer = self.blocks[first + 1]
+        omissions = self.omissions
         for index in range(SIZE):
+            if omissions is not None and omissions.take_skip(Skip(self.grid_start, period, pass_number, index)):
+                continue
             status, corrections = decode(syndromes(codeword(older, newer, index)))
             self.counters["decoded"] += 1
             if status == FAILED:
@@ -328,9 +383,13 @@ class StaircaseModel:
                 self.counters["symbols"] += len(corrections)
                 for position, value in corrections:
                     if position < SIZE:
-                        older[position][index] ^= value
+                        number, row, column = first, position, index
                     else:
-                        newer[index][position - SIZE] ^= value
+                        number, row, column = first + 1, index, position - SIZE
+                    self.blocks[number][row][column] ^= value
+                    if omissions is not None and omissions.take_drop(Drop(self.grid_start, number, row, column, value)):
+                        held = self.withheld.setdefault(number, {})
+                        held[row, column] = held.get((row, column), 0) ^ value
             if self.trace is not None and status != CLEAN:
                 self.trace.append((period, pass_number, first, index, status, corrections))
 

@@ -27,6 +27,7 @@ step model make check-model
 step units make units
 step bench-partition make bench-partition
 step bench-top make bench-top
+step bench-omissions make bench-omissions
 step coverage make coverage
 step mutants make mutants
 step place-partition make place-partition check-partition-floorplan
