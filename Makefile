@@ -236,6 +236,19 @@ check-top-floorplan: $(TOP_DIR)/place.odb
 picture-top: $(TOP_DIR)/place.odb
 	LEVEL=top STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# PICTURES OF THE FINAL LAYOUTS
+# Macros outlined and named at both levels, and the partition's placement
+# density, written to doc/images/.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
+.PHONY: pictures picture-partition-final picture-top-final
+pictures: picture-partition-final picture-top-final
+
+picture-partition-final: $(PART_FINAL)/$(PARTITION).def
+	LEVEL=partition BUILD_DIR='$(BUILD_DIR)' $(PICTURE) flow/picture_final.tcl
+
+picture-top-final: $(TOP_FINAL)/$(TOP).def $(PART_FINAL)/$(PARTITION).lef
+	LEVEL=top BUILD_DIR='$(BUILD_DIR)' $(PICTURE) flow/picture_final.tcl
+
 # LATE CHANGE
 # The frozen RTL stays in rtl/. The ECO's patches apply to a copy, which
 # synthesis reads.
