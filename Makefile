@@ -297,6 +297,28 @@ $(ECO_TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(ECO_FINAL)/$(PARTITION).g
 eco-partition: $(foreach c,slow typical fast,$(ECO_FINAL)/$(PARTITION)_$(c).lib) $(ECO_FINAL)/$(PARTITION).lef $(ECO_FINAL)/$(PARTITION).gds
 eco-top: eco-partition $(ECO_TOP_FINAL)/$(TOP).gds
 
+# ECO'S BUDGET
+# The cells that the ECO added, removed, resized or moved, as the ECO's own
+# sign-off run reports them, against 3% of the frozen partition's cells.
+.PHONY: check-eco-budget
+check-eco-budget:
+	$(PYTHON) flow/check_eco_budget.py --report $(BUILD_DIR)/signoff/$(PARTITION)_eco/report.json \
+	  --frozen-netlist $(PART_FINAL)/$(PARTITION).v
+
+# HAND-OFF
+# The ECO'd design at both levels, with the top's own views written over the
+# ECO'd partition's, one corner a session. The manifest is the hand-off's
+# run record.
+$(ECO_TOP_FINAL)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(PARTITION)_%.lib $(call stamp,flow/top/views.tcl)
+	VIEW_CORNER=$* PARTITION_VIEWS=$(ECO_FINAL) VIEW_DIR=$(@D) $(PNR) flow/top/views.tcl
+
+$(ECO_TOP_FINAL)/$(TOP).lef: $(ECO_TOP_FINAL)/$(TOP)_slow.lib
+
+.PHONY: handoff
+handoff: eco-top $(foreach c,slow typical fast,$(ECO_TOP_FINAL)/$(TOP)_$(c).lib) $(ECO_TOP_FINAL)/$(TOP).lef
+	$(PYTHON) flow/handoff.py --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
+	cp $(BUILD_DIR)/handoff.rst runs/handoff.rst
+
 # OWN CHECKS OF THE NETLISTS
 # Scan shift through every chain of the placed netlists, and a four-state
 # reset run of the top's RTL and synthesized netlist.
@@ -323,6 +345,15 @@ flat-timing: final-partition final-top
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode $(PNR) flow/flat_timing.tcl > $(BUILD_DIR)/flat.$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^flat' $(BUILD_DIR)/flat.$$mode.$$corner.log || { echo "flat $$mode $$corner: no result"; status=1; }; \
+	done; done; exit $$status
+
+# The same with the ECO'd partition's netlist and parasitics.
+.PHONY: flat-timing-eco
+flat-timing-eco: eco-partition final-top
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  FLAT_PARTITION_FINAL=$(ECO_FINAL) FLAT_REPORT_DIR=$(ECO_BUILD_DIR)/flat FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    $(PNR) flow/flat_timing.tcl > $(ECO_BUILD_DIR)/flat.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^flat' $(ECO_BUILD_DIR)/flat.$$mode.$$corner.log || { echo "flat $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status
 
 # EARLY SIGN-OFF

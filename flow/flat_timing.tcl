@@ -12,6 +12,10 @@ set partition decoder_partition
 set top_final build/$top/final
 set partition_final build/$partition/final
 set report_dir build/flat/$mode.$corner
+if {[info exists ::env(FLAT_PARTITION_FINAL)]} {
+  set partition_final $::env(FLAT_PARTITION_FINAL)
+  set report_dir $::env(FLAT_REPORT_DIR)/$mode.$corner
+}
 file mkdir $report_dir
 
 # LIBRARIES

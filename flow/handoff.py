@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Collects the ECO'd design's hand-off views and writes their manifest."""
+
+import argparse
+import hashlib
+import os
+import shutil
+import subprocess
+import sys
+
+PARTITION = "decoder_partition"
+TOP = "staircase_decoder"
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+
+
+def views(build):
+    eco = os.path.join(build, "eco")
+    partition_final = os.path.join(eco, PARTITION, "final")
+    top_final = os.path.join(build, TOP, "final")
+    top_views = os.path.join(eco, TOP, "final")
+    files = []
+
+    # PARTITION, AFTER THE ECO
+    for name in (f"{PARTITION}.gds", f"{PARTITION}.lef", f"{PARTITION}.v", f"{PARTITION}.def", f"{PARTITION}.odb"):
+        files.append((f"partition/{name}", os.path.join(partition_final, name)))
+    for corner in CORNERS:
+        files.append((f"partition/{PARTITION}_{corner}.lib", os.path.join(partition_final, f"{PARTITION}_{corner}.lib")))
+        files.append((f"partition/{PARTITION}_{corner}.spef", os.path.join(partition_final, f"{PARTITION}_{corner}.spef")))
+    files.append(("partition/drivers.sdc", "constraints/drivers.sdc"))
+    for mode in MODES:
+        files.append((f"partition/{PARTITION}.{mode}.sdc", f"constraints/{PARTITION}.{mode}.sdc"))
+    files.append((f"partition/{PARTITION}.budgets.toml", f"signoff/{PARTITION}.toml"))
+
+    # TOP, ITS OWN FROZEN LAYOUT WITH THE ECO'D PARTITIONS
+    files.append((f"top/{TOP}.gds", os.path.join(top_views, f"{TOP}.gds")))
+    files.append((f"top/{TOP}.lef", os.path.join(top_views, f"{TOP}.lef")))
+    files.append((f"top/{TOP}.v", os.path.join(top_final, f"{TOP}.v")))
+    files.append((f"top/{TOP}.def", os.path.join(top_final, f"{TOP}.def")))
+    for corner in CORNERS:
+        files.append((f"top/{TOP}_{corner}.lib", os.path.join(top_views, f"{TOP}_{corner}.lib")))
+        files.append((f"top/{TOP}_{corner}.spef", os.path.join(top_final, f"{TOP}_{corner}.spef")))
+    for mode in MODES:
+        files.append((f"top/{TOP}.{mode}.sdc", f"constraints/{TOP}.{mode}.sdc"))
+
+    # FLAT TIMING OF THE ECO'D DESIGN
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            for report in ("setup", "hold"):
+                files.append((f"flat/{mode}.{corner}.{report}.rpt", os.path.join(eco, "flat", f"{mode}.{corner}", f"{report}.rpt")))
+
+    # ECO SCRIPT AND DATABASE
+    for name in ("flow/eco/cone.py", "flow/eco/eco.tcl", "eco/reject_final_four.patch"):
+        files.append((f"eco/{os.path.basename(name)}", name))
+    files.append(("eco/patch.tcl", os.path.join(eco, PARTITION, "patch.tcl")))
+    files.append(("eco/route.odb", os.path.join(eco, PARTITION, "route.odb")))
+    return files
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
+    parser.add_argument("--manifest", required=True, help="manifest to write, as a run record")
+    args = parser.parse_args()
+
+    files = views(args.build)
+    missing = [source for _, source in files if not os.path.isfile(source)]
+    if missing:
+        for source in missing:
+            print(f"handoff: missing {source}")
+        return 1
+
+    shutil.rmtree(args.out, ignore_errors=True)
+    rows = []
+    for target, source in files:
+        path = os.path.join(args.out, target)
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        shutil.copyfile(source, path)
+        rows.append((target, os.path.getsize(path), sha256(path)))
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True).stdout.strip()
+    lines = [
+        "handoff: views of the ECO'd design",
+        "==================================",
+        "",
+        f"Written by ``make handoff`` (flow/handoff.py) at commit ``{commit}``"
+        + (" with uncommitted changes" if dirty else "") + f", {len(rows)} files.",
+        "Sizes are in bytes; checksums are SHA-256.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - file",
+        "     - bytes",
+        "     - sha256",
+    ]
+    for target, size, digest in rows:
+        lines += [f"   * - ``{target}``", f"     - {size}", f"     - ``{digest}``"]
+    with open(args.manifest, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"handoff: {len(rows)} files in {args.out}, manifest {args.manifest}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
