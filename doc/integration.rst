@@ -45,6 +45,42 @@ Liberty is a single typical view, so their timing in every corner, and the
 power figures that include them, are estimates. The register file has no
 layout, and its cell stays empty in the GDS.
 
+Late change
+-----------
+
+The design handed over is the frozen design with the late change of "Late
+change: final-pass rejection": pass 4 rejects a decode that locates four
+errors. It is an ECO of the partition alone. Inside each partition the
+input cone of the correction unit's decision register was replaced, 15
+cells added and 6 removed, and 35 nets rerouted. The partition's outline,
+pins, pin order, macro and cell placement and clock tree are those of the
+frozen layout, and so are the top's netlist, placement, pins and outline.
+The top's GDS merges the ECO'd partition, and the top's own views are
+written again over the ECO'd partition's.
+
+``make handoff`` builds and collects these views from a clean checkout into
+``build/handoff/``, with the manifest of sizes and checksums in the run
+record ``handoff``:
+
+* ``partition/``: GDS, LEF, DEF, the routed database, netlist, Liberty and
+  SPEF at SS, TT and FF, the SDC of each mode with the driver constraints,
+  and the sign-off configuration that holds the port budgets;
+* ``top/``: GDS with the partitions merged, LEF, DEF, netlist, Liberty and
+  SPEF at SS, TT and FF, and the SDC of each mode;
+* ``flat/``: the worst setup and hold paths of flat timing in each mode at
+  SS and FF, with the ECO'd partition's parasitics;
+* ``eco/``: the RTL patch, the cone and ECO scripts, the generated patch and
+  the ECO's routed database.
+
+Each view is rebuilt by one make target. ``make eco-partition`` synthesizes
+the patched RTL copy, writes the cone patch, runs the ECO stage on the
+frozen partition and writes the partition's views again with the frozen
+design's own final and view scripts. ``make eco-top`` merges the top's GDS.
+The top's Liberty and LEF come from ``flow/top/views.tcl``, one corner a
+session. ``make flat-timing-eco`` times the whole decoder flat. The frozen
+design's views stay buildable beside them (``make final-partition
+final-top``).
+
 Outline and pins
 ----------------
 
