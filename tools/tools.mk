@@ -142,6 +142,8 @@ SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
 GATE_SIM = $(SIM) -nospecify $(BUILD_DIR)/cell_models/asap7_slow.v
+# Two-state runs from a random start state of the named module and below.
+TWO_STATE_OPTIONS = --two-state=random:$(SIM_SEED) --two-state-module
 VERILATE = $(POPPY) verilate
 
 $(BUILD_DIR)/cell_models/asap7_slow.v:
