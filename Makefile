@@ -338,6 +338,14 @@ reset-check: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_
 reset-check-long: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_DIR)/cell_models/asap7_slow.v
 	SIM='$(SIM)' GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' PLUSARGS=+core_reset_cycles=40 bash tests/reset/run.sh gate
 
+# The long core reset in two states, with the core acknowledge at 0 and at 1
+# from power-up, on the synthesized netlist and the RTL. The rest of the
+# state starts from the simulator's random draw of seed $(SIM_SEED).
+.PHONY: reset-check-two-state
+reset-check-two-state: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/synth/$(PARTITION).v $(BUILD_DIR)/cell_models/asap7_slow.v
+	SIM='$(SIM)' GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' \
+	  TWO_STATE='$(TWO_STATE_OPTIONS) $(TOP)' bash tests/reset/run_two_state.sh gate rtl
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, each mode at SS and FF.
 .PHONY: flat-timing

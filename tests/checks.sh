@@ -33,6 +33,7 @@ step mutants make mutants
 step place-partition make place-partition check-partition-floorplan
 step scan-partition make scan-partition
 step reset make reset-check
+step reset-two-state make reset-check-two-state
 step equivalence make equiv-partition-placed
 step early-partition make early-partition
 step early-top make early-top
