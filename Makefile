@@ -398,15 +398,42 @@ slvt-share: final-partition final-top
 	done; exit $$status
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS, the whole sign-off run of each
-# (the partition first, since the top's levels check reads its verdict),
-# and the project's own checks. Each run writes its figures to
-# runs/signoff.csv, which is committed with the run's record.
-.PHONY: signoff
-signoff: final-partition final-top
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --record --out $(BUILD_DIR)/signoff/$(PARTITION)
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --record --out $(BUILD_DIR)/signoff/$(TOP)
-	$(MAKE) check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing report-clocks slvt-share check-targets
+# Every level of the frozen design and of the ECO, from a clean checkout to
+# GDS, the whole sign-off run of each and the project's own checks. A top
+# runs after its partition, since its levels check reads that verdict; the
+# frozen design and the ECO run side by side. Each run writes its figures
+# to runs/signoff.csv, which is committed with the run's record. Every run
+# and check goes on after a failure, and make fails at the end.
+SIGNOFF_CORES ?= 7
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/$(1) \
+  > $(BUILD_DIR)/signoff/$(1).log 2>&1; status=$$?; grep -E '^(FAIL|PASS|SIGNOFF)' $(BUILD_DIR)/signoff/$(1).log \
+  | sed 's/^/$(1): /'; exit $$status
+
+.PHONY: signoff signoff-frozen signoff-eco signoff-partition-run signoff-top-run signoff-partition-eco-run signoff-top-eco-run own-checks
+signoff:
+	@status=0; $(MAKE) final-partition final-top eco-top || status=1; \
+	$(MAKE) -j 2 -k signoff-frozen signoff-eco || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+
+signoff-frozen: signoff-top-run
+signoff-eco: signoff-top-eco-run
+
+signoff-partition-run:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@$(call signoff_run,$(PARTITION))
+
+signoff-top-run: signoff-partition-run
+	@$(call signoff_run,$(TOP))
+
+signoff-partition-eco-run:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@$(call signoff_run,$(PARTITION)_eco)
+
+signoff-top-eco-run: signoff-partition-eco-run
+	@$(call signoff_run,$(TOP)_eco)
+
+own-checks: check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \
+  flat-timing-eco report-clocks slvt-share check-targets check-eco-budget reset-check-two-state
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
