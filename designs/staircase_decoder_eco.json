@@ -67,7 +67,12 @@
       "+test=overload +cases=tests/cases/eco",
       "+test=reset_core +cases=tests/cases/eco",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +cases=tests/cases/eco",
-      "+test=reset_transfer +cases=tests/cases/eco"
+      "+test=reset_transfer +cases=tests/cases/eco",
+      "+test=four_in_pass_one,four_in_pass_two,three_in_final_pass +cases=tests/cases/eco",
+      "+test=four_in_final_pass +cases=tests/cases/eco",
+      "+test=rejected_then_crossing +cases=tests/cases/eco",
+      "+test=five_seen_as_four +cases=tests/cases/eco",
+      "+test=rejected_last_read,rejected_burst +cases=tests/cases/eco"
     ],
     "timescale": "1ns/1ps"
   },

@@ -142,3 +142,98 @@ in its row. Testbench runs are named by their ``+test`` argument.
        compares every output cycle of every run.
      - ``overload``: 12 blocks bit exact with 6 skips and 70 drops, the 70
        uncorrected bytes equal to the drops (run ``bench-omissions-1``)
+
+Review of the late change
+-------------------------
+
+The late change (pass 4 rejects a decode that locates four errors, see
+"Late change: final-pass rejection") was reviewed before its RTL against the
+requirements, the specification and the ECO plan, by working cases through
+it. The ECO's bench runs live in ``tests/cases/eco`` and run on the patched
+RTL; each is compared bit for bit, with its counters, against the reference
+model with ``reject_final_four`` on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan keyed the rule on the tag's final-pass bit, which nothing in
+       the frozen design reads. Synthesis removed it from all nine pipeline
+       stages, so the ECO would have needed nine new flops off the clock
+       tree and the scan chains.
+     - critical
+     - The rule selects pass 4 by the pass number, which every stage keeps.
+       An assertion in the patched RTL checks that the two agree on every
+       token.
+     - the ECO's cone ends on existing Chien registers, no register added
+       (``[frozen]`` clock_tree); the assertion in every ECO bench run
+   * - E2
+     - A rule keyed on the located count alone would also reject four-error
+       decodes of passes 1 to 3.
+     - major
+     - Pass 4 only, by the pass number.
+     - ``four_in_pass_one``, ``four_in_pass_two`` (the latter catches a
+       mutant that rejects in passes 2 and 4), ECO ``overload``
+   * - E3
+     - A decode with three located errors in pass 4 must still be applied.
+     - major
+     - The term rejects degree 4 only.
+     - ``three_in_final_pass``; ECO ``overload`` (48 three-symbol decodes
+       in pass 4)
+   * - E4
+     - A codeword that only pass 4 can correct, with four located errors,
+       leaves its block P-4 bytes uncorrected.
+     - minor
+     - Intended. Output and counters follow the model with the rule on.
+     - ``four_in_final_pass`` (4 bytes of block 1 differ from the frozen
+       rule); ``rejected_burst`` (36 rejections)
+   * - E5
+     - After a rejection, the crossing codeword of the next period can still
+       correct the byte in block P-3, so the counters move by several counts
+       rather than by an offset.
+     - minor
+     - The interface notes say that counters follow the model with the rule
+       on, and give no offset rule.
+     - ``rejected_then_crossing`` (block 2 leaves exact)
+   * - E6
+     - A five-error word that pass 4 locates as four is miscorrected by the
+       frozen rule.
+     - major
+     - Rejected by the change.
+     - ``five_seen_as_four``
+   * - E7
+     - A rejected read that is its pass's last must still send the
+       end-of-pass marker, or the next pass starts late.
+     - major
+     - The marker entry does not depend on the decision.
+     - ``rejected_last_read`` (index 15 in every partition, ``LATE`` 0).
+       The same read at the 496 cut-off is not built.
+   * - E8
+     - Under the rule the frozen overload burst is rejected, so the ECO's
+       bench would no longer drop write-backs at egress (R1).
+     - major
+     - The ECO's ``overload`` uses three errors in block 4 and two in block
+       5 a codeword, keeping 144 write-backs in pass 4.
+     - ECO ``overload``: 4 skipped, 76 dropped, later blocks exact
+   * - E9
+     - Pass 2 and pass 4 decode the same syndromes unless pass 3 changed the
+       word, so a five-error word miscorrected earlier can be completed by a
+       three-error decode in pass 4.
+     - minor
+     - None in the ECO: a limit of the requested rule, stated in the ECO
+       notes.
+     - the review's case, worked through the model (frozen and ECO outputs
+       equal)
+   * - E10
+     - The frozen rule applies a decode that locates three errors in a word
+       with five, although the solver's order shows more.
+     - minor
+     - None in the ECO (it would need new registers through Chien); stated
+       in the ECO notes as a residual of the decoding rule.
+     - the review's case, worked through the model; no bench case

@@ -24,6 +24,8 @@ PARTITIONS = 6
 CLEAN = "clean"
 FAILED = "failed"
 APPLIED = "applied"
+REJECTED = "rejected"
+FINAL_PASS = 4
 
 # FIELD
 
@@ -268,15 +270,20 @@ class Omissions:
 # write-back still corrects the block that later decodes see, as the
 # syndrome messages do in the design, and only the block that leaves keeps
 # the byte uncorrected.
+#
+# With reject_final_four, the final pass rejects a decode that locates four
+# errors. It changes nothing and counts as failed, and "rejected" counts it
+# once more on its own, for the cases' notes; the design has no such counter.
 class StaircaseModel:
-    def __init__(self, trace=None, omissions=None):
+    def __init__(self, trace=None, omissions=None, reject_final_four=False):
         self.trace = trace
         self.omissions = omissions
+        self.reject_final_four = reject_final_four
         self.time = 0
         self.grid_start = None
         self.grid_starts = []
         self.counters = {"blocks": 0, "decoded": 0, "corrected": 0, "failed": 0,
-                         "symbols": 0, "align_lost": 0}
+                         "symbols": 0, "align_lost": 0, "rejected": 0}
         self.period_reads = []
         self._discard()
 
@@ -376,7 +383,13 @@ class StaircaseModel:
                 continue
             status, corrections = decode(syndromes(codeword(older, newer, index)))
             self.counters["decoded"] += 1
-            if status == FAILED:
+            if (self.reject_final_four and status == APPLIED and pass_number == FINAL_PASS
+                    and len(corrections) == CAPABILITY):
+                status = REJECTED
+            if status == REJECTED:
+                self.counters["failed"] += 1
+                self.counters["rejected"] += 1
+            elif status == FAILED:
                 self.counters["failed"] += 1
             elif status == APPLIED:
                 self.counters["corrected"] += 1

@@ -156,8 +156,39 @@ def check_write_backs():
     assert [data for valid, _, data in outputs if valid] == expected_beats
 
 
+def check_final_pass_rejection():
+    blocks = clean_blocks(2, 9)
+    generator = random.Random(10)
+    received = [sc.copy_block(block) for block in blocks]
+    errors = {5: sorted(generator.sample(range(sc.SIZE), 4)), 8: sorted(generator.sample(range(sc.SIZE), 3))}
+    for row, columns in errors.items():
+        for column in columns:
+            received[1][row][column] ^= generator.randrange(1, 256)
+
+    # codeword 5 of pair (0, 1) locates four errors, codeword 8 three
+    for pass_number in range(1, 5):
+        for rule in (None, False, True):
+            trace = []
+            if rule is None:
+                model = sc.StaircaseModel(trace)
+            else:
+                model = sc.StaircaseModel(trace, reject_final_four=rule)
+            model.blocks = {0: sc.copy_block(received[0]), 1: sc.copy_block(received[1])}
+            model._decode_pair(1, pass_number, 0)
+            rejected = bool(rule) and pass_number == 4
+            case = "pass %d, rule %s" % (pass_number, rule)
+
+            statuses = {index: (status, len(corrections)) for _, _, _, index, status, corrections in trace}
+            assert statuses == {5: (sc.REJECTED if rejected else sc.APPLIED, 4), 8: (sc.APPLIED, 3)}, case
+            expected = {"corrected": 1 if rejected else 2, "symbols": 3 if rejected else 7,
+                        "failed": int(rejected), "rejected": int(rejected), "decoded": sc.SIZE}
+            assert {name: model.counters[name] for name in expected} == expected, case
+            assert model.blocks[1][8] == blocks[1][8], case
+            assert model.blocks[1][5] == (received if rejected else blocks)[1][5], case
+
+
 CHECKS = (check_encoder, check_decode_exact, check_beyond_capability, check_period_loop, check_alignment,
-          check_write_backs)
+          check_write_backs, check_final_pass_rejection)
 
 
 def main():

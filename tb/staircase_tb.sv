@@ -65,6 +65,12 @@ module staircase_tb;
   string test_names [7] = '{"workload", "errors", "align", "overload", "reset_core", "reset_both",
                             "reset_transfer"};
 
+  // Directed cases of the late change. One run takes one or more, joined by commas, each after a
+  // core reset of its own.
+  string directed_names [8] = '{"four_in_pass_one", "four_in_pass_two", "three_in_final_pass",
+                                "four_in_final_pass", "rejected_then_crossing", "five_seen_as_four",
+                                "rejected_last_read", "rejected_burst"};
+
   // DESIGN PORTS
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -131,6 +137,10 @@ module staircase_tb;
   longint info_symbols;
   longint info_failures;
   longint info_losses;
+  longint info_late;
+  longint info_skipped;
+  longint info_dropped;
+  longint info_rejections;
 
   // PLAYER STATE
   bit  replay_on;
@@ -207,6 +217,10 @@ module staircase_tb;
     info_symbols = -1;
     info_failures = -1;
     info_losses = -1;
+    info_late = -1;
+    info_skipped = -1;
+    info_dropped = -1;
+    info_rejections = -1;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -223,6 +237,10 @@ module staircase_tb;
           "symbols_corrected_expected": info_symbols = value;
           "failures_expected": info_failures = value;
           "alignment_losses_expected": info_losses = value;
+          "late_passes_expected": info_late = value;
+          "skipped_expected": info_skipped = value;
+          "dropped_expected": info_dropped = value;
+          "rejections_expected": info_rejections = value;
           default: ;
         endcase
       end
@@ -1117,6 +1135,71 @@ module staircase_tb;
     expect_reg(ADDR_ID, ID_VALUE, "ID after the sweeps");
   endtask
 
+  // TEST: DIRECTED CASES
+  // Every output cycle and every counter that the case states must match, and every block must
+  // leave at the output delay.
+  string directed_cases [$];
+  int    directed_lines;
+
+  function automatic bit split_directed(input string names);
+    int first;
+    bit known;
+    directed_cases.delete();
+    first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names.getc(index) == ",") begin
+        directed_cases.push_back(names.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (directed_cases[entry]) begin
+      known = 1'b0;
+      foreach (directed_names[index])
+        known |= directed_names[index] == directed_cases[entry];
+      if (!known)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_directed(input string name);
+    counter_values_t values;
+    latency_count = 0;
+    latency_min = 0;
+    latency_max = 0;
+    latency_orphans = 0;
+    if (info_late < 0 || info_skipped < 0 || info_dropped < 0 || info_rejections < 0) begin
+      fail($sformatf("case %s states no late, skipped, dropped or rejected count", name));
+      return;
+    end
+    start_replay();
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    finish_case(values);
+    judge_output(name);
+    if (values[LATE] != info_late)
+      fail($sformatf("%s: LATE %0d, expected %0d", name, values[LATE], info_late));
+    if (values[SKIPPED] != info_skipped)
+      fail($sformatf("%s: SKIPPED %0d, expected %0d", name, values[SKIPPED], info_skipped));
+    if (values[DROPPED] != info_dropped)
+      fail($sformatf("%s: DROPPED %0d, expected %0d", name, values[DROPPED], info_dropped));
+    if (latency_count != block_start_line.size() || latency_orphans != 0)
+      fail($sformatf("%s: %0d blocks left of %0d sent", name, latency_count, block_start_line.size()));
+    if (latency_min != LATENCY || latency_max != LATENCY)
+      fail($sformatf("%s: latency from %0d to %0d cycles, not %0d", name, latency_min, latency_max, LATENCY));
+    $display("case %s: %0d blocks compared, FAILED %0d with %0d rejections, CORRECTED %0d, SYMBOLS %0d", name,
+             latency_count, values[FAILED], info_rejections, values[CORRECTED], values[SYMBOLS]);
+  endtask
+
+  task automatic run_directed();
+    foreach (directed_cases[index]) begin
+      if (index > 0) begin
+        core_reset();
+        load_case(directed_cases[index]);
+      end
+      test_directed(directed_cases[index]);
+    end
+  endtask
+
   // WATCHDOG
   task automatic run_watchdog(input int limit);
     repeat (limit) @(posedge clk);
@@ -1190,15 +1273,23 @@ module staircase_tb;
       "workload", "errors", "align", "overload": case_name = test_name;
       default: case_name = "short";
     endcase
-    if (test_index < 0)
+    directed_lines = 0;
+    if (test_index < 0 && split_directed(test_name)) begin
+      // every case is read once here for the watchdog, and the first one stays loaded
+      for (int index = directed_cases.size() - 1; index >= 0; index--) begin
+        load_case(directed_cases[index]);
+        directed_lines += case_lines;
+      end
+    end else if (test_index < 0) begin
       fail($sformatf("unknown test %s", test_name));
-    else if (uses_case)
+    end else if (uses_case) begin
       load_case(case_name);
+    end
 
     fork
       run_core_clock();
       run_mgmt_clock();
-      run_watchdog(2 * case_lines + 80000);
+      run_watchdog(2 * (directed_lines > 0 ? directed_lines : case_lines) + 80000);
     join_none
 
     // both resets from the initial state, at their minimum lengths
@@ -1216,7 +1307,7 @@ module staircase_tb;
         "reset_core": test_reset_core();
         "reset_both": test_reset_both();
         "reset_transfer": test_reset_transfer();
-        default: ;
+        default: if (directed_lines > 0) run_directed();
       endcase
     end
 
