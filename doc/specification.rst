@@ -779,10 +779,20 @@ a block period, and is not an open item.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9b2a305``, whose change wires each core scan
-chain through its partition's four chains exactly as the layout stitches
-them. From there on, an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit names that reason.
+The RTL was first frozen at commit ``9b2a305``, whose change wires each
+core scan chain through its partition's four chains exactly as the layout
+stitches them. From there on, an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason.
+
+One such change followed. At ``9b2a305`` 21 partition inputs passed one gate
+before their register (the synchronous reset of the strobes and the owner
+select), and the owner select was the partition's worst setup path. Commit
+``d02dc57`` registers every input plainly and applies the reset and the
+owner select behind the flops, with no added cycle (see Partition budgets).
+The full comparison of runs with skips and drops that followed found no
+fault, so ``d02dc57`` is the freeze point of the design that the late
+change starts from. Its RTL and layout scripts stay as they are, and the
+late change is a patch applied to a copy.
 
 The outline is fixed with the RTL. The partition is square at 54% starting
 utilization, counted as standard cells plus macros over the core, which
