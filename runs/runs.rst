@@ -149,6 +149,36 @@ tree that the run was made from.
      - 0
      - 0
      - 2,872
+   * - ``route-4``
+     - d02dc57
+     - partition
+     - final, GDS, views
+     - +90.4
+     - 0
+     - +27.7 (FF +10.0)
+     - 0
+     - 0
+     - 6,502
+   * - ``route-top-7``
+     - d02dc57
+     - top
+     - final, GDS
+     - +143.6
+     - 0
+     - +23.1 (FF +10.1)
+     - 0
+     - 0
+     - 2,861
+   * - ``eco-1``
+     - 4a3859f
+     - partition ECO
+     - final, GDS, views
+     - +90.4
+     - 0
+     - +27.7 (FF +10.0)
+     - 0
+     - 0
+     - 6,502
 
 Records:
 
@@ -173,3 +203,7 @@ Records:
    route-3
    signoff-release-1
    signoff-release-2
+   route-4
+   eco-1
+   bench-omissions-1
+   reset-two-state
