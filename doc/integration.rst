@@ -89,6 +89,47 @@ the block's power grid. All signal pins are on M4: the ingest bus, clocks,
 resets, test ports and the register port on the west edge, and the egress
 bus and scan outputs on the east edge.
 
+.. image:: images/top_macros.png
+   :width: 600
+   :alt: staircase_decoder with its partitions named
+
+The top as routed, supply wiring hidden. The six partitions stand in two
+rows of three, the north row (green) as drawn and the south row (blue)
+mirrored about the x axis, so that every partition's pins face the spine.
+The spine between the rows is 34.56 um high and holds the top's logic; at
+this scale only its signal wires show. Channels are 10.9 um between columns
+and 10.8 um to the die edge. The signal pins are on M4 at the middle of the
+west and east edges. Drawn by ``make picture-top-final`` (run ``route-4``).
+
+.. image:: images/partition_macros.png
+   :width: 500
+   :alt: decoder_partition with its macros named
+
+The partition as routed, supply and signal wiring hidden, 129.06 um square.
+The four row-store banks (green, ``fakeram_256x64``) stand in two stacks
+against the west and east edges, the western pair mirrored so that all pins
+face the core. The syndrome memory (orange, ``fakeregfile_128x64``) stands
+on the centre line with its lower edge at the top of the pin band. The black
+ring around each macro is its 2.16 um halo. Standard cells are dark grey,
+and the light grey hatching is filler cells, seen mostly at the ends of the
+full-width rows below the banks, where few wires cover them. The lowest 22%
+of the core is the pin band, where the port registers stand beside their
+pins, and the red band under the die marks the signal pins on M5 along the
+south edge. Drawn by ``make picture-partition-final`` (run ``route-4``).
+
+.. image:: images/partition_density.png
+   :width: 500
+   :alt: placement density of decoder_partition
+
+Placement density of the routed partition, in bins of ten rows (2.7 um).
+Each bin's colour is the share of its area covered by placed cells, from
+dark blue (0%) to red (100%); taps count, fillers do not, and macros count
+as full. Most bins of the standard-cell area lie between 50% and 80%, with a
+median of 63%. The first rows along the south edge reach about 80%, where the
+port registers stand. The halos and two strips beside the northern banks
+are empty. Drawn by ``make picture-partition-final``
+(run ``route-4``).
+
 Power
 -----
 
