@@ -286,11 +286,16 @@ $(ECO_FINAL)/$(PARTITION).lef: $(ECO_FINAL)/$(PARTITION)_slow.lib
 $(ECO_FINAL)/$(PARTITION).gds: $(ECO_FINAL)/$(PARTITION).def $(call stamp,flow/gds.py)
 	$(PARTITION_GDS)
 
-# The top keeps its own frozen layout and merges the ECO'd partition.
+# The top keeps its own frozen layout: its DEF is the frozen one, taken
+# into the ECO's folder so that the ECO's sign-off can hold it against the
+# frozen start, and its GDS merges the ECO'd partition.
 ECO_TOP_FINAL := $(ECO_BUILD_DIR)/$(TOP)/final
 
-$(ECO_TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(ECO_FINAL)/$(PARTITION).gds $(ECO_FINAL)/$(PARTITION).lef $(call stamp,flow/gds.py)
+$(ECO_TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).def
 	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_FINAL)/$(TOP).gds: $(ECO_TOP_FINAL)/$(TOP).def $(ECO_FINAL)/$(PARTITION).gds $(ECO_FINAL)/$(PARTITION).lef $(call stamp,flow/gds.py)
 	$(call top_gds,$(ECO_FINAL))
 
 .PHONY: eco-partition eco-top

@@ -2,11 +2,11 @@ include = "signoff/staircase_decoder.limits.toml"
 name = "staircase_decoder_eco"
 design = "designs/staircase_decoder_eco.json"
 
-# The top's own layout is the frozen one; only its GDS changes, which merges
-# the ECO'd partition.
+# The top's own layout is the frozen one, taken into the ECO's folder; only
+# its GDS changes, which merges the ECO'd partition.
 [files]
 synth = "build/staircase_decoder/synth/staircase_decoder.v"
-def = "build/staircase_decoder/final/staircase_decoder.def"
+def = "build/eco/staircase_decoder/final/staircase_decoder.def"
 gds = "build/eco/staircase_decoder/final/staircase_decoder.gds"
 
 [frozen]
