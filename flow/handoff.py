@@ -88,14 +88,15 @@ def main():
         rows.append((target, os.path.getsize(path), sha256(path)))
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+    # Run records, which sign-off runs rewrite, are no input of the views.
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                            capture_output=True, text=True).stdout.strip()
     lines = [
         "handoff: views of the ECO'd design",
         "==================================",
         "",
         f"Written by ``make handoff`` (flow/handoff.py) at commit ``{commit}``"
-        + (" with uncommitted changes" if dirty else "") + f", {len(rows)} files.",
+        + (" with uncommitted changes outside runs/" if dirty else "") + f", {len(rows)} files.",
         "Sizes are in bytes; checksums are SHA-256.",
         "",
         ".. list-table::",
