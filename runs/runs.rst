@@ -207,3 +207,8 @@ Records:
    eco-1
    bench-omissions-1
    reset-two-state
+   signoff-release-3
+   drc-seeds-1
+   mutants-3
+   release-1
+   handoff

@@ -3,32 +3,65 @@ decoder_partition,bench_cycles,17326
 decoder_partition,bench_decodes_per_block,384
 decoder_partition,bench_latency_cycles,2889
 decoder_partition,bench_wbq_high,24
-decoder_partition,cell_area_um2,6488.45
+decoder_partition,cell_area_um2,6501.92
 decoder_partition,core_area_um2,15560.1
 decoder_partition,die_area_um2,16656.5
 decoder_partition,excepted_endpoints,0
 decoder_partition,exceptions,5
-decoder_partition,hold_slack_ns,0.009114
+decoder_partition,hold_slack_ns,0.008358
 decoder_partition,period_ns,1
-decoder_partition,power_mw,53.0622
-decoder_partition,setup_slack_ns,0.074738
-decoder_partition,synth_cells,33892
-decoder_partition,timed_endpoints,33506
-decoder_partition,wire_length_um,282687
+decoder_partition,power_mw,53.1255
+decoder_partition,setup_slack_ns,0.096856
+decoder_partition,synth_cells,33881
+decoder_partition,timed_endpoints,33550
+decoder_partition,wire_length_um,293880
+decoder_partition_eco,bench_cycles,17326
+decoder_partition_eco,bench_decodes_per_block,384
+decoder_partition_eco,bench_latency_cycles,2889
+decoder_partition_eco,bench_wbq_high,24
+decoder_partition_eco,cell_area_um2,6502.4
+decoder_partition_eco,core_area_um2,15560.1
+decoder_partition_eco,die_area_um2,16656.5
+decoder_partition_eco,excepted_endpoints,0
+decoder_partition_eco,exceptions,5
+decoder_partition_eco,hold_slack_ns,0.008358
+decoder_partition_eco,period_ns,1
+decoder_partition_eco,power_mw,53.126
+decoder_partition_eco,setup_slack_ns,0.096843
+decoder_partition_eco,synth_cells,33843
+decoder_partition_eco,timed_endpoints,33550
+decoder_partition_eco,wire_length_um,293919
 staircase_decoder,bench_cycles,17326
 staircase_decoder,bench_decodes_per_block,384
 staircase_decoder,bench_latency_cycles,2889
 staircase_decoder,bench_wbq_high,24
-staircase_decoder,cell_area_um2,2871.84
+staircase_decoder,cell_area_um2,2861.32
 staircase_decoder,core_area_um2,14735.8
 staircase_decoder,die_area_um2,135362
 staircase_decoder,excepted_endpoints,428
 staircase_decoder,exceptions,11
-staircase_decoder,hold_slack_ns,0.006782
+staircase_decoder,hold_slack_ns,0.005008
 staircase_decoder,max_delays_ns,1
 staircase_decoder,period_ns,1
-staircase_decoder,power_mw,326.047
-staircase_decoder,setup_slack_ns,0.137572
+staircase_decoder,power_mw,326.346
+staircase_decoder,setup_slack_ns,0.154875
 staircase_decoder,synth_cells,11027
 staircase_decoder,timed_endpoints,21147
-staircase_decoder,wire_length_um,275065
+staircase_decoder,wire_length_um,272388
+staircase_decoder_eco,bench_cycles,17326
+staircase_decoder_eco,bench_decodes_per_block,384
+staircase_decoder_eco,bench_latency_cycles,2889
+staircase_decoder_eco,bench_wbq_high,24
+staircase_decoder_eco,cell_area_um2,2861.32
+staircase_decoder_eco,core_area_um2,14735.8
+staircase_decoder_eco,die_area_um2,135362
+staircase_decoder_eco,excepted_endpoints,428
+staircase_decoder_eco,exceptions,11
+staircase_decoder_eco,hold_slack_ns,0.005008
+staircase_decoder_eco,max_delays_ns,1
+staircase_decoder_eco,period_ns,1
+staircase_decoder_eco,power_mw,326.349
+staircase_decoder_eco,setup_slack_ns,0.154875
+staircase_decoder_eco,synth_cells,11027
+staircase_decoder_eco,timed_endpoints,21147
+staircase_decoder_eco,wire_length_um,272388
