@@ -33,6 +33,7 @@ class Case:
         self.notes = []
         self.burst = None                 # (period, pass, partition, write-backs)
         self.exact = False                # the bench also expects no late pass, skip or drop
+        self.error_free_from = None       # first block of an error-free tail that must leave exact
 
     def idle(self, cycles):
         self.stream.extend([sc.IDLE] * cycles)
@@ -164,6 +165,27 @@ def build_errors():
               " (%d, %d) corrected with 4 errors, 96 corrections to each of partitions %d-%d"
               % (block, rows[0], rows[-1], block, block + 1, rows[0], rows[-1]))
 
+    # incoming and local write-backs in one partition
+    # Pass 1 of period 5 corrects row 90 of block 4 a column at a time, one incoming write-back for
+    # partition 0 every 8 cycles, while partition 0's own rows of block 5 queue four local write-backs
+    # each on one bank. The local entries fill while incoming entries take their turns at the head.
+    columns = [6 * index + 5 for index in range(13)]
+    values = search_values(case.random, [sc.SIZE + column for column in columns])
+    for column, value in zip(columns, values):
+        case.flip(received[4], 90, column, value)
+    case.note("block 4 row 90: %d errors in columns %s, rejected by the row decode, each corrected by its column"
+              " codeword in pass 1 of period 5 with an incoming write-back for partition 0"
+              % (len(columns), " ".join(str(column) for column in columns)))
+    rows = range(0, 78, sc.PARTITIONS)
+    columns = (0, 2, 32, 64)
+    for row in rows:
+        for column in columns:
+            case.flip(received[5], row, column)
+    case.note("block 5 rows %s (partition 0): 4 errors each in columns %s, corrected in pass 1 of period 5,"
+              " %d local write-backs on bank 0 that fill the 8 local entries"
+              % (" ".join(str(row) for row in rows), " ".join(str(column) for column in columns),
+                 len(rows) * len(columns)))
+
     for clean, block in zip(clean_blocks, received):
         case.send(clean, block)
     return case
@@ -276,6 +298,15 @@ def build_overload(located=sc.CAPABILITY):
                  burst + 2, burst + 4))
     case.note("codewords %s of pair (%d, %d): 1 error each, corrected in pass 1 of period %d"
               % (" ".join(str(release) for release in sorted(releases)), burst + 2, burst + 3, burst + 3))
+
+    # error-free tail
+    # The blocks from burst + 3 on arrive error free, and each column of the block before them holds
+    # at most one error, so no decode may change them, whatever is skipped or dropped.
+    tail = burst + 3
+    link_errors = [sum(1 for row in range(sc.SIZE) if error(burst + 2, row, column)) for column in range(sc.SIZE)]
+    if max(link_errors) > 1 or any(received[block] != clean_blocks[block] for block in range(tail, len(received))):
+        raise RuntimeError("overload: the blocks from %d on are not an error-free tail" % tail)
+    case.error_free_from = tail
 
     for clean, block in zip(clean_blocks, received):
         case.send(clean, block)
@@ -530,6 +561,7 @@ def build_rejected_burst():
     case = build_overload()
     case.name = "rejected_burst"
     case.burst = None
+    case.error_free_from = None
     case.notes = []
     _, rule_on, trace = simulate(case, True)
     _, rule_off, _ = simulate(case, False)
@@ -662,6 +694,8 @@ def write_case(case, directory, reject_final_four=False):
         info += rule_lines(case, counters, outputs)
     if case.burst is not None:
         info += write_back_lines(case, trace)
+    if case.error_free_from is not None:
+        info.append(("error_free_from_block", case.error_free_from))
     with open(folder / "info.txt", "w") as handle:
         handle.write(INFO_HEADER)
         handle.writelines("%s %s\n" % item for item in info)

@@ -12,6 +12,7 @@ module staircase_tb;
   localparam int LATENCY = 2889;
   localparam int PAIR_DECODES = 384;             // four passes of 96 codewords
   localparam int WRITE_BACK_ENTRIES = 32;
+  localparam int INCOMING_ENTRIES = 24;          // of the write-back entries, for incoming write-backs
   localparam int CASE_DEPTH = 1 << 16;
   localparam int MOST_PERIODS = 256;
   localparam int CORE_RESET_CYCLES = 8;
@@ -19,6 +20,7 @@ module staircase_tb;
   localparam int CORE_RELEASE_CYCLE = 5;         // first cycle that counts, after the one in which rst_n rises
   localparam int MGMT_RESET_CYCLES = 4;
   localparam int TRANSFER_TIMEOUT = 400;         // mgmt_clk cycles
+  localparam int NESTED_HOLD_CYCLES = 8;         // mgmt_clk cycles of core reset after a management reset
   localparam int REPORT_LIMIT = 8;
   localparam int PHASES = 2;
   localparam real MGMT_PERIOD_NS = 5.0;
@@ -35,7 +37,7 @@ module staircase_tb;
   localparam int FLUSH_INDEX = 0;
   localparam int FLUSH_COLUMN = 37;
   localparam int FLUSH_LOSS_CYCLE = 531;         // grid cycle of the second block
-  localparam int STRESS_BLOCKS = 3;
+  localparam int STRESS_BLOCKS = 4;
   localparam int LATE_SAMPLES = 3;
 
   // REGISTER MAP
@@ -141,6 +143,7 @@ module staircase_tb;
   longint info_skipped;
   longint info_dropped;
   longint info_rejections;
+  longint info_error_free_from;
 
   // PLAYER STATE
   bit  replay_on;
@@ -221,6 +224,7 @@ module staircase_tb;
     info_skipped = -1;
     info_dropped = -1;
     info_rejections = -1;
+    info_error_free_from = -1;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -241,6 +245,7 @@ module staircase_tb;
           "skipped_expected": info_skipped = value;
           "dropped_expected": info_dropped = value;
           "rejections_expected": info_rejections = value;
+          "error_free_from_block": info_error_free_from = value;
           default: ;
         endcase
       end
@@ -788,6 +793,11 @@ module staircase_tb;
     if (values[CORRECTED] == 0 || values[FAILED] == 0)
       fail("the directed errors left CORRECTED or FAILED at zero");
 
+    // The bursts of this case stay within the queues, so nothing may be skipped, dropped or late.
+    if (values[SKIPPED] != 0 || values[DROPPED] != 0 || values[LATE] != 0)
+      fail($sformatf("errors: SKIPPED %0d, DROPPED %0d and LATE %0d, expected all at zero", values[SKIPPED],
+                     values[DROPPED], values[LATE]));
+
     read_counters(again);
     for (int index = 0; index < COUNTERS; index++) begin
       if (again[index] !== values[index])
@@ -877,23 +887,27 @@ module staircase_tb;
   // STRESS CASE
   // A block of zeros and then blocks with four errors in every row, all in columns of partition 0,
   // so that every message of their pass 1 goes to one partition. The crossbar backs up and the
-  // passes of the following periods start late in every partition, which carries LATE past 32.
+  // passes of the following periods start late in every partition, which carries LATE past 40.
+  // Every error lies in a row codeword of four, so every block must still leave as zeros.
   task automatic make_stress_case();
     int column;
     int line;
     input_lines = STRESS_BLOCKS * BLOCK_BEATS;
-    expected_lines = LATENCY;                    // before the first block leaves
-    case_lines = LATENCY;
+    expected_lines = input_lines + LATENCY;
+    case_lines = expected_lines;
     for (line = 0; line < case_lines; line++) begin
       stimulus[line] = '0;
       expected[line] = '0;
     end
-    for (line = 0; line < input_lines; line++)
+    for (line = 0; line < input_lines; line++) begin
       stimulus[line][129] = 1'b1;
+      expected[line + LATENCY][129] = 1'b1;
+    end
     block_start_line.delete();
     for (int block = 0; block < STRESS_BLOCKS; block++) begin
       block_start_line.push_back(block * BLOCK_BEATS);
       stimulus[block * BLOCK_BEATS][128] = 1'b1;
+      expected[block * BLOCK_BEATS + LATENCY][128] = 1'b1;
     end
     for (int block = 1; block < STRESS_BLOCKS; block++) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -908,6 +922,8 @@ module staircase_tb;
 
   task automatic stress_checks();
     logic [31:0] late_seen [LATE_SAMPLES];
+    logic [31:0] decoded;
+    logic [31:0] skipped;
     core_reset();
     make_stress_case();
     start_replay();
@@ -918,17 +934,32 @@ module staircase_tb;
         fail($sformatf("LATE fell from %0d to %0d", late_seen[sample - 1], late_seen[sample]));
     end
     $display("stress case: LATE %0d, %0d and %0d", late_seen[0], late_seen[1], late_seen[2]);
-    if (late_seen[LATE_SAMPLES - 1] <= 32)
-      fail($sformatf("the stress case left LATE at %0d, not past 32", late_seen[LATE_SAMPLES - 1]));
-    stop_replay(replay_line);
+    if (late_seen[LATE_SAMPLES - 1] <= 40)
+      fail($sformatf("the stress case left LATE at %0d, not past 40", late_seen[LATE_SAMPLES - 1]));
+
+    // every codeword of both pairs read or skipped
+    fork
+      finish_replay();
+      begin
+        wait_line(settle_line());
+        reg_read(ADDR_COUNTERS + 8'(4 * DECODED), decoded);
+        reg_read(ADDR_COUNTERS + 8'(4 * SKIPPED), skipped);
+      end
+    join
     judge_output("stress case");
+    $display("stress case: DECODED %0d and SKIPPED %0d for %0d pairs", decoded, skipped, model_pairs);
+    if (decoded + skipped != PAIR_DECODES * model_pairs)
+      fail($sformatf("stress case: DECODED %0d and SKIPPED %0d, expected %0d codewords for %0d pairs", decoded,
+                     skipped, PAIR_DECODES * model_pairs, model_pairs));
   endtask
 
   // TEST: OVERLOAD
   // Skip and drop counters are sampled once a period. A drop first seen in the sample of period P
   // concerns block P-4 at the latest, and a skip block P-1 (a pass ended by a third command). One
   // more block is excused, for a decode that the uncorrected symbols changed, and every later
-  // block must be exact.
+  // block must be exact. The error-free blocks at the end of the case are never excused: a
+  // difference there is a write-back that outlived its block and landed in the block that took
+  // its row-store slot.
   task automatic test_overload();
     counter_values_t values;
     logic [31:0] skipped;
@@ -960,6 +991,11 @@ module staircase_tb;
     end
     finish_case(values);
 
+    if (values[WBQ_HIGH] < INCOMING_ENTRIES)
+      fail($sformatf("overload: WBQ_HIGH %0d, the burst into one partition did not fill its %0d incoming entries",
+                     values[WBQ_HIGH], INCOMING_ENTRIES));
+    if (info_error_free_from < 0)
+      fail("the overload case names no error-free blocks");
     if (values[SKIPPED] != previous_skipped || values[DROPPED] != previous_dropped)
       excused = period;
     if (values[SKIPPED] == 0 && values[DROPPED] == 0) begin
@@ -972,6 +1008,10 @@ module staircase_tb;
       for (int later = excused + 1; later < MOST_PERIODS; later++) begin
         if (data_mismatch_period[later])
           fail($sformatf("overload: the block of period %0d differs after the stress", later));
+      end
+      for (int clean = info_error_free_from; clean >= 0 && clean <= excused; clean++) begin
+        if (data_mismatch_period[clean])
+          fail($sformatf("overload: the block of period %0d arrived error free and differs", clean));
       end
       judged_mismatches = mismatches;
     end
@@ -1115,6 +1155,49 @@ module staircase_tb;
              drops ? "dropped" : "held", span + 1, served);
   endtask
 
+  // RESETS NESTED IN A TRANSFER
+  // The host holds a read that the core has acknowledged until a core reset has reached the port,
+  // so the core's acknowledge stays high through the reset, and a management reset follows. A read
+  // raised right after the management reset must wait until the port has seen that acknowledge low,
+  // which needs the core out of reset, and so returns the value after the core reset.
+  task automatic nested_reset_check();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    bit completed;
+    int waited;
+    value = 32'hC0DE_5EED;
+    reg_write_value(ADDR_SCRATCH, value);
+
+    mgmt_step();
+    reg_write = 1'b0;
+    reg_addr = ADDR_SCRATCH;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < TRANSFER_TIMEOUT) begin
+      mgmt_step();
+      waited++;
+    end
+    first = reg_rdata;
+    if (reg_ack !== 1'b1 || first !== value)
+      fail($sformatf("read before the nested resets: reg_ack %b, %h read, %h expected", reg_ack, first, value));
+
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    mgmt_step();
+    reg_req = 1'b0;
+    mgmt_reset();
+    fork
+      reg_transfer(1'b0, ADDR_SCRATCH, '0, second, completed);
+      begin
+        #(NESTED_HOLD_CYCLES * MGMT_PERIOD_NS);
+        rst_n = 1'b1;
+      end
+    join
+    if (!completed || second !== '0)
+      fail($sformatf("read raised right after a management reset inside a core reset returned %h, not 0", second));
+  endtask
+
   task automatic test_reset_transfer();
     counter_values_t values;
     expect_reg(ADDR_ID, ID_VALUE, "ID");
@@ -1132,6 +1215,7 @@ module staircase_tb;
       sweep_core_reset(phase);
       sweep_mgmt_reset(phase, phase % 2 == 0);
     end
+    nested_reset_check();
     expect_reg(ADDR_ID, ID_VALUE, "ID after the sweeps");
   endtask
 
