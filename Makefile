@@ -286,14 +286,23 @@ $(ECO_FINAL)/$(PARTITION).lef: $(ECO_FINAL)/$(PARTITION)_slow.lib
 $(ECO_FINAL)/$(PARTITION).gds: $(ECO_FINAL)/$(PARTITION).def $(call stamp,flow/gds.py)
 	$(PARTITION_GDS)
 
-# The top keeps its own frozen layout: its DEF is the frozen one, taken
-# into the ECO's folder so that the ECO's sign-off can hold it against the
-# frozen start, and its GDS merges the ECO'd partition.
-ECO_TOP_FINAL := $(ECO_BUILD_DIR)/$(TOP)/final
+# The top keeps its own frozen layout. Its ECO stage starts from the frozen
+# top's routed database and runs the top's final script again over the ECO'd
+# partition's views (which must keep the placed outline and pins): fill,
+# supplies, the top's own final database, DEF and netlist, extraction,
+# timing and drop. Its GDS merges the ECO'd partition.
+ECO_TOP_DIR := $(ECO_BUILD_DIR)/$(TOP)
+ECO_TOP_FINAL := $(ECO_TOP_DIR)/final
+ECO_PART_VIEWS := $(ECO_FINAL)/$(PARTITION).lef $(foreach c,slow typical fast,$(ECO_FINAL)/$(PARTITION)_$(c).lib)
 
-$(ECO_TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).def
+$(ECO_TOP_DIR)/route.odb: $(TOP_DIR)/route.odb
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(ECO_TOP_FINAL)/$(TOP).odb: $(ECO_TOP_DIR)/route.odb $(ECO_PART_VIEWS) $(call stamp,flow/top/final.tcl flow/top/open.tcl)
+	BUILD_DIR=$(ECO_BUILD_DIR) $(PNR) flow/top/final.tcl
+
+$(ECO_TOP_FINAL)/$(TOP).def: $(ECO_TOP_FINAL)/$(TOP).odb
 
 $(ECO_TOP_FINAL)/$(TOP).gds: $(ECO_TOP_FINAL)/$(TOP).def $(ECO_FINAL)/$(PARTITION).gds $(ECO_FINAL)/$(PARTITION).lef $(call stamp,flow/gds.py)
 	$(call top_gds,$(ECO_FINAL))
@@ -314,8 +323,8 @@ check-eco-budget:
 # The ECO'd design at both levels, with the top's own views written over the
 # ECO'd partition's, one corner a session. The manifest is the hand-off's
 # run record.
-$(ECO_TOP_FINAL)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(PARTITION)_%.lib $(call stamp,flow/top/views.tcl)
-	VIEW_CORNER=$* PARTITION_VIEWS=$(ECO_FINAL) VIEW_DIR=$(@D) $(PNR) flow/top/views.tcl
+$(ECO_TOP_FINAL)/$(TOP)_%.lib: $(ECO_TOP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(PARTITION)_%.lib $(call stamp,flow/top/views.tcl)
+	BUILD_DIR=$(ECO_BUILD_DIR) VIEW_CORNER=$* PARTITION_VIEWS=$(ECO_FINAL) VIEW_DIR=$(@D) $(PNR) flow/top/views.tcl
 
 $(ECO_TOP_FINAL)/$(TOP).lef: $(ECO_TOP_FINAL)/$(TOP)_slow.lib
 
@@ -362,9 +371,9 @@ flat-timing: final-partition final-top
 
 # The same with the ECO'd partition's netlist and parasitics.
 .PHONY: flat-timing-eco
-flat-timing-eco: eco-partition final-top
+flat-timing-eco: eco-top
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  FLAT_PARTITION_FINAL=$(ECO_FINAL) FLAT_REPORT_DIR=$(ECO_BUILD_DIR)/flat FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	  FLAT_PARTITION_FINAL=$(ECO_FINAL) FLAT_TOP_FINAL=$(ECO_TOP_FINAL) FLAT_REPORT_DIR=$(ECO_BUILD_DIR)/flat FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    $(PNR) flow/flat_timing.tcl > $(ECO_BUILD_DIR)/flat.$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^flat' $(ECO_BUILD_DIR)/flat.$$mode.$$corner.log || { echo "flat $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status

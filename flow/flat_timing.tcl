@@ -16,6 +16,9 @@ if {[info exists ::env(FLAT_PARTITION_FINAL)]} {
   set partition_final $::env(FLAT_PARTITION_FINAL)
   set report_dir $::env(FLAT_REPORT_DIR)/$mode.$corner
 }
+if {[info exists ::env(FLAT_TOP_FINAL)]} {
+  set top_final $::env(FLAT_TOP_FINAL)
+}
 file mkdir $report_dir
 
 # LIBRARIES

@@ -17,8 +17,8 @@ MODES = ("func", "shift")
 def views(build):
     eco = os.path.join(build, "eco")
     partition_final = os.path.join(eco, PARTITION, "final")
-    top_final = os.path.join(build, TOP, "final")
-    top_views = os.path.join(eco, TOP, "final")
+    top_final = os.path.join(eco, TOP, "final")
+    top_views = top_final
     files = []
 
     # PARTITION, AFTER THE ECO
@@ -32,7 +32,7 @@ def views(build):
         files.append((f"partition/{PARTITION}.{mode}.sdc", f"constraints/{PARTITION}.{mode}.sdc"))
     files.append((f"partition/{PARTITION}.budgets.toml", f"signoff/{PARTITION}.toml"))
 
-    # TOP, ITS OWN FROZEN LAYOUT WITH THE ECO'D PARTITIONS
+    # TOP, ITS OWN FROZEN LAYOUT WRITTEN AGAIN OVER THE ECO'D PARTITIONS
     files.append((f"top/{TOP}.gds", os.path.join(top_views, f"{TOP}.gds")))
     files.append((f"top/{TOP}.lef", os.path.join(top_views, f"{TOP}.lef")))
     files.append((f"top/{TOP}.v", os.path.join(top_final, f"{TOP}.v")))

@@ -2,17 +2,18 @@ include = "signoff/staircase_decoder.limits.toml"
 name = "staircase_decoder_eco"
 design = "designs/staircase_decoder_eco.json"
 
-# The top's own layout is the frozen one, taken into the ECO's folder; only
-# its GDS changes, which merges the ECO'd partition.
+# The top keeps its own layout. Its ECO stage starts from the frozen top's
+# routed database and writes the final layout again over the ECO'd
+# partition's views; its GDS merges the ECO'd partition.
 [files]
 synth = "build/staircase_decoder/synth/staircase_decoder.v"
 def = "build/eco/staircase_decoder/final/staircase_decoder.def"
 gds = "build/eco/staircase_decoder/final/staircase_decoder.gds"
 
 [frozen]
-start = "build/staircase_decoder/final/staircase_decoder.def"
+start = "build/staircase_decoder/route.def"
 keep = ["netlist", "placement", "pins", "outline"]
-reason = "the late change is an ECO inside the partition; the top keeps its netlist, placement, pins and outline"
+reason = "the late change is an ECO inside the partition; the top's ECO stage starts from the frozen top's routed layout and keeps its netlist, placement, pins and outline"
 
 [[mode]]
 name = "func"
