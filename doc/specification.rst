@@ -587,15 +587,15 @@ registered inside the partition.
    * - ``seq_pass_id``
      - in
      - 2
-     - 0 to 3 for passes 1 to 4
+     - 0 to 3 for passes 1 to 4, zero outside the pulse
    * - ``seq_pair_slot``
      - in
      - 3
-     - pair slot of the pass
+     - pair slot of the pass, zero outside the pulse
    * - ``seq_pair_valid``
      - in
      - 1
-     - both blocks of the pair were received
+     - both blocks of the pair were received, low outside the pulse
    * - ``seq_flush``
      - in
      - 1
