@@ -130,10 +130,16 @@ the ECO's netlist with the resynthesized patched RTL. A script of ours reads
 the frozen figures (cells added, removed, resized and moved) from that run's
 report and fails above the 3% budget.
 
-The top keeps its own layout unchanged. Its ECO configuration holds the top's
-netlist, placement, pins and outline frozen, merges the ECO'd partition's
-GDS, and reads the ECO'd partition's views. Flat timing runs again with the
-ECO'd partition's parasitics, in both modes at SS and FF.
+The top keeps its own layout unchanged. Its ECO stage starts from the frozen
+top's routed database and runs the top's final script again over the ECO'd
+partition's views, after checking that their outline and pins are those that
+the top was placed with. It writes the top's own final database, DEF,
+netlist, parasitics and timing report, and the top's GDS merges the ECO'd
+partition. The top's ECO configuration holds that final layout against the
+frozen top's routed layout, keeping netlist, placement, pins and outline.
+Only fill and supply connections lie between the two, and the written DEF,
+netlist and parasitics equal the frozen top's byte for byte. Flat timing runs
+again with the ECO'd partition's parasitics, in both modes at SS and FF.
 
 Limits of the rule
 ------------------

@@ -55,8 +55,9 @@ input cone of the correction unit's decision register was replaced, 15
 cells added and 6 removed, and 35 nets rerouted. The partition's outline,
 pins, pin order, macro and cell placement and clock tree are those of the
 frozen layout, and so are the top's netlist, placement, pins and outline.
-The top's GDS merges the ECO'd partition, and the top's own views are
-written again over the ECO'd partition's.
+The top's ECO stage writes the top's final database again over the ECO'd
+partition's views, its GDS merges the ECO'd partition, and the top's own
+views are written again over the ECO'd partition's.
 
 ``make handoff`` builds and collects these views from a clean checkout into
 ``build/handoff/``, with the manifest of sizes and checksums in the run
@@ -75,7 +76,9 @@ record ``handoff``:
 Each view is rebuilt by one make target. ``make eco-partition`` synthesizes
 the patched RTL copy, writes the cone patch, runs the ECO stage on the
 frozen partition and writes the partition's views again with the frozen
-design's own final and view scripts. ``make eco-top`` merges the top's GDS.
+design's own final and view scripts. ``make eco-top`` runs the top's final
+script on a copy of the frozen top's routed database over those views, and
+merges the top's GDS.
 The top's Liberty and LEF come from ``flow/top/views.tcl``, one corner a
 session. ``make flat-timing-eco`` times the whole decoder flat. The frozen
 design's views stay buildable beside them (``make final-partition

@@ -9,8 +9,8 @@ chip integration: the top ``staircase_decoder`` with six ECO'd copies of
 ``decoder_partition``, in ASAP7 at 1.0 GHz. Its RTL is the frozen design of
 commit ``d02dc57`` with the patch ``eco/reject_final_four.patch``, and its
 layout is the frozen layout with the ECO of the partition. The figures of
-this release come from run ``signoff-release-3`` (``make signoff`` on a clean
-checkout of commit ``1368ce4``), whose record gives every verdict and
+this release come from run ``signoff-release-4`` (``make signoff`` on a clean
+checkout of commit ``32d4ac7``), whose record gives every verdict and
 figure.
 
 What it contains:
@@ -26,10 +26,13 @@ Signed off
 ----------
 
 ``make signoff`` rebuilt the frozen design and the ECO at both levels from a
-clean checkout and ran the whole sign-off of each. The frozen partition and
-top and the ECO'd partition reached SIGNOFF PASS, the ECO'd partition also
-under ``--release``. The ECO top passed every check but ``frozen`` (see
-Open), so it is not signed off at this release. Our own checks passed: floorplan, scan shift through every chain,
+clean checkout and ran the whole sign-off of each. All four reached SIGNOFF
+PASS, and both levels of the ECO'd design also pass under ``--release`` (run
+``release-2``). The ECO top has a stage of its own, which writes the top's
+final database again over the ECO'd partition's views from the frozen
+top's routed database. Its ``frozen`` check holds netlist, placement, pins
+and outline against that start, with no change. Our own checks passed:
+floorplan, scan shift through every chain,
 four-state and two-state reset runs, flat timing of both the frozen and the
 ECO'd design in both modes at SS and FF, clock reports, SLVT share, IR-drop
 shares, port-register placement and the ECO's 3% budget.
@@ -42,34 +45,23 @@ Closed since the previous build:
   write-backs (review case D5);
 * the planned sizes are explained in the specification and are no longer
   listed as open;
-* four further DRC draws of the partition (run ``drc-seeds-1``).
+* four further DRC draws of the partition and two of the top, with no
+  judged marker (run ``drc-seeds-1``);
+* four further draws of mutants on the ECO'd design pass at both levels,
+  after better tests for the earlier survivors (run ``mutants-3``);
+* the ECO top's whole run, which ``frozen`` had stopped (run
+  ``signoff-release-4``).
 
 Open
 ----
 
-The rows of ``signoff/pending`` at this release:
-
-* ``eco_top_frozen``: the ECO top's ``frozen`` check stops with
-  "frozen.start is the final layout itself", because the ECO top's DEF is
-  the frozen top's byte for byte. Its other 29 checks pass, with the frozen
-  top's figures, and a copy that differs by one comment line passes the
-  keep list. A top ECO stage that writes the top's own final database over
-  the ECO'd partition's views, and a whole run on it, are owed.
+The one row of ``signoff/pending`` at this release:
 
 * ``reset_x_long_core_reset``: with the core reset held 40 cycles after
   power-up, the four-state netlist run shows ``reg_ack`` unknown for two
   cycles, because the core-side acknowledge has no reset by design. The
   two-state runs with that acknowledge at 0 and at 1 show ``reg_ack`` low
   until the first transfer is served (run ``reset-two-state``).
-* ``mutants_seed_draws``: of four further draws of mutants on the ECO'd
-  design, the top's with seed 2 catches 12 of 20 control mutants (60%,
-  against 70%). The other three pass. The survivors sit in traffic that the
-  bench never makes, such as a pass command meeting a running pass or a
-  flush with a candidate waiting, and are owed better tests (run
-  ``mutants-3``).
-* ``drc_top_seed_draws``: the two further DRC draws of the top did not
-  finish in the time of this release. The partition's four further draws
-  passed with no judged marker (run ``drc-seeds-1``).
 
 Known limits, which no check fails:
 
@@ -77,6 +69,10 @@ Known limits, which no check fails:
   located errors, and the decoding rule applies a three-error decode of a
   five-error word (design review, cases E9 and E10);
 * a rejected read at the pass-4 cut-off has no directed case;
+* seven mutants of the further draws change what a port or register shows
+  and still survive, each with the test it is owed (run ``mutants-3``);
+  eleven more are argued from the RTL to change nothing, without a proof
+  by a tool;
 * the skips of the overload case fall on clean codewords, so a skip reaches
   the output only through the counters;
 * the SRAM timing and power views are typical only, so figures that include

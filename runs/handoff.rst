@@ -1,7 +1,7 @@
 handoff: views of the ECO'd design
 ==================================
 
-Written by ``make handoff`` (flow/handoff.py) at commit ``3e5346a``, 40 files.
+Written by ``make handoff`` (flow/handoff.py) at commit ``32d4ac7``, 40 files.
 Sizes are in bytes; checksums are SHA-256.
 
 .. list-table::
@@ -12,7 +12,7 @@ Sizes are in bytes; checksums are SHA-256.
      - sha256
    * - ``partition/decoder_partition.gds``
      - 65343332
-     - ``6c6f0fe7108dd4c8720f775708ee0dfea06e1a36a730ed0c8455281edd79edcd``
+     - ``68f023bc3cc12aa879d6b7a3e217871cf60488f0a29926f90f44e6e4918f3194``
    * - ``partition/decoder_partition.lef``
      - 63641
      - ``b19ba26d3ee9e779c46aa9fc2a485b34eae778539b821f1247466b998f16cb99``
@@ -57,7 +57,7 @@ Sizes are in bytes; checksums are SHA-256.
      - ``cd995f936d952f3c3e0b6890bb35e51f9c6e511e2b3463016318aaa263315be6``
    * - ``top/staircase_decoder.gds``
      - 115028298
-     - ``cde1e0415c1d44551dcdad2773e1fe42cb067ae48ee48bc5991ba1fac190aad3``
+     - ``3559db9b8f04d506e03db8b6f12dfa77e7877ec66d593af1522b9ed466c41a91``
    * - ``top/staircase_decoder.lef``
      - 58365
      - ``6cbe3ed99e2c3b9451e9b813967b45c58e9939e5feef0c5d7ee5094a3613d14d``

@@ -179,6 +179,16 @@ tree that the run was made from.
      - 0
      - 0
      - 6,502
+   * - ``eco-top-1``
+     - 32d4ac7
+     - top ECO
+     - final, GDS (record ``signoff-release-4``)
+     - +143.6
+     - 0
+     - +23.1 (FF +10.1)
+     - 0
+     - 0
+     - 2,861
 
 Records:
 
@@ -211,4 +221,6 @@ Records:
    drc-seeds-1
    mutants-3
    release-1
+   signoff-release-4
+   release-2
    handoff
