@@ -33,10 +33,13 @@ module staircase_tb;
   localparam int STRESS_SAMPLE_CYCLE = 300;
 
   // The flush of the flush case reaches the partitions one cycle after pass 1 has applied the decodes
-  // of codeword index FLUSH_INDEX, while their own syndrome updates still wait to be written.
+  // of codeword index FLUSH_INDEX, while their own syndrome updates still wait to be written. The
+  // credit case adds two more errors to each of those codewords and flushes three cycles later, once
+  // every source has sent all three of its messages for partition 1 into the crossbar.
   localparam int FLUSH_INDEX = 0;
-  localparam int FLUSH_COLUMN = 37;
+  localparam int FLUSH_COLUMNS [3] = '{37, 43, 49};  // all of partition 1
   localparam int FLUSH_LOSS_CYCLE = 531;         // grid cycle of the second block
+  localparam int CREDIT_LOSS_CYCLE = 534;
   localparam int STRESS_BLOCKS = 4;
   localparam int LATE_SAMPLES = 3;
 
@@ -813,11 +816,15 @@ module staircase_tb;
   // in_start off the grid while pass 1 applies those decodes. The new grid's first pair takes the
   // same pair slot, so an own update that outlived the flush would show as a correction of the zero
   // blocks that follow.
-  task automatic make_flush_case();
+  // In the credit case each of those rows holds three errors, all in columns of partition 1, and the
+  // flush discards every message that a source has sent to partition 1. A source that kept the
+  // credits they took could no longer send to it, nor send any marker, so the passes after the flush
+  // would start late. Three messages take every credit that a source without a reset can hold.
+  task automatic make_flush_case(input int loss_cycle, input int errors);
     int loss_line;
     int row;
     int line;
-    loss_line = BLOCK_BEATS + FLUSH_LOSS_CYCLE;
+    loss_line = BLOCK_BEATS + loss_cycle;
     input_lines = loss_line + 2 * BLOCK_BEATS;
     expected_lines = input_lines + BLOCK_BEATS;
     case_lines = expected_lines;
@@ -832,8 +839,10 @@ module staircase_tb;
       stimulus[block_start_line[index]][128] = 1'b1;
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       row = PARTITIONS * FLUSH_INDEX + partition;
-      line = BLOCK_BEATS + ROW_BEATS * row + FLUSH_COLUMN / 16;
-      stimulus[line][8 * (FLUSH_COLUMN % 16) +: 8] = 8'(partition + 1);
+      for (int index = 0; index < errors; index++) begin
+        line = BLOCK_BEATS + ROW_BEATS * row + FLUSH_COLUMNS[index] / 16;
+        stimulus[line][8 * (FLUSH_COLUMNS[index] % 16) +: 8] = 8'(16 * index + partition + 1);
+      end
     end
   endtask
 
@@ -842,29 +851,31 @@ module staircase_tb;
       reg_read(ADDR_COUNTERS + 8'(4 * index), values[index]);
   endtask
 
-  task automatic flush_checks();
+  task automatic flush_checks(input string name, input int loss_cycle, input int errors);
     counter_values_t first;
     counter_values_t second;
     int loss_line;
     core_reset();
-    make_flush_case();
+    make_flush_case(loss_cycle, errors);
     loss_line = block_start_line[2];
     start_replay();
     wait_line(loss_line + COUNTER_SAMPLE_CYCLE);
     read_decode_counters(first);
-    if (first[CORRECTED] != PARTITIONS || first[SYMBOLS] != PARTITIONS || first[FAILED] != 0)
-      fail($sformatf("flush case: CORRECTED %0d SYMBOLS %0d FAILED %0d before the new grid, expected %0d, %0d and 0",
-                     first[CORRECTED], first[SYMBOLS], first[FAILED], PARTITIONS, PARTITIONS));
+    if (first[CORRECTED] != PARTITIONS || first[SYMBOLS] != errors * PARTITIONS || first[FAILED] != 0)
+      fail($sformatf("%s: CORRECTED %0d SYMBOLS %0d FAILED %0d before the new grid, expected %0d, %0d and 0", name,
+                     first[CORRECTED], first[SYMBOLS], first[FAILED], PARTITIONS, errors * PARTITIONS));
     wait_line(loss_line + 2 * BLOCK_BEATS);
     read_decode_counters(second);
     for (int index = CORRECTED; index <= SYMBOLS; index++) begin
       if (second[index] !== first[index])
-        fail($sformatf("%s went from %0d to %0d on the zero blocks after the flush", counter_name[index],
-                       first[index], second[index]));
+        fail($sformatf("%s: %s went from %0d to %0d on the zero blocks after the flush", name,
+                       counter_name[index], first[index], second[index]));
     end
-    expect_reg(ADDR_COUNTERS + 8'(4 * ALIGN_LOST), 32'd1, "ALIGN_LOST in the flush case");
+    expect_reg(ADDR_COUNTERS + 8'(4 * ALIGN_LOST), 32'd1, {"ALIGN_LOST in the ", name});
+    expect_reg(ADDR_COUNTERS + 8'(4 * LATE), '0, {"LATE in the ", name});
+    expect_reg(ADDR_COUNTERS + 8'(4 * SKIPPED), '0, {"SKIPPED in the ", name});
     stop_replay(replay_line);
-    judge_output("flush case");
+    judge_output(name);
   endtask
 
   // TEST: ALIGN
@@ -881,7 +892,8 @@ module staircase_tb;
     expect_reg(ADDR_STATUS, {30'd0, 1'b1, model_aligned}, "STATUS after writing bit 0");
     reg_write_value(ADDR_STATUS, 32'h0000_0002);
     expect_reg(ADDR_STATUS, {30'd0, 1'b0, model_aligned}, "STATUS after clearing bit 1");
-    flush_checks();
+    flush_checks("flush case", FLUSH_LOSS_CYCLE, 1);
+    flush_checks("credit case", CREDIT_LOSS_CYCLE, 3);
   endtask
 
   // STRESS CASE
