@@ -214,3 +214,32 @@ Each ECO configuration already holds twelve bench runs, so these tests must
 extend existing cases. The specification now says that the sequencer's
 pass number, pair slot and pair flag are zero outside a pass start, which
 the first argument above rests on.
+
+A later test
+------------
+
+Commit ``5badfa5`` adds a credit case to the align run: three errors in each
+partition's row of codeword index 0, all in columns of partition 1, and an
+off-grid block start at cycle 534, once every source has sent its three
+messages for partition 1 into the crossbar. The flush discards them, and
+both this case and the older flush case now need ``LATE`` and ``SKIPPED`` at
+zero. A copy of the RTL with partition 5's credit reset removed by hand,
+started at all ones, fails it:
+
+.. code-block:: text
+
+   LATE in the credit case: read 0000000c from 28, expected 00000000
+
+The sign-off command's own mutant of that line still survives. The top
+ECO's seed 3 draw, run again on this bench in a separate clone (822 s),
+passed with the same five survivors (#5, #6, #13, #92, #102), and its align
+run under mutant 13 ended in BENCH PASS. Why the tool's mutated netlist
+escapes the case that the hand-made copy fails was not found; the mutant
+stays on the list above.
+
+For the two counter survivors we measured the stalls of each partition with
+probes in a scratch bench: only the stress case stalls, and there all six
+partitions stall about equally (62 to 63 cycles each), so ``STALLS`` above
+zero cannot tell partition 0's flag apart, and the model has no cycle
+timing from which an exact count could be derived. No case drops
+write-backs in partition 1. Both tests stay owed.
