@@ -52,6 +52,7 @@ report_parasitic_annotation -report_unannotated > $annotation_report
 set unannotated 0
 set unloaded 0
 set annotation_read 0
+set unloaded_kinds [dict create]
 set annotation [open $annotation_report]
 while {[gets $annotation line] >= 0} {
   if {[regexp {Found\s+\d+\s+unannotated} $line]} {
@@ -62,12 +63,22 @@ while {[gets $annotation line] >= 0} {
     set ports [get_ports -quiet -of_objects $net]
     if {[llength $loads] == 0 && [llength $ports] == 0} {
       incr unloaded
+      set pin [get_pins $pin_name]
+      set kind [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+      dict incr unloaded_kinds $kind
     } else {
       incr unannotated
     }
   }
 }
 close $annotation
+
+# Drivers without a load, counted by library cell and pin.
+set unloaded_report [open $report_dir/unloaded.rpt w]
+foreach kind [lsort [dict keys $unloaded_kinds]] {
+  puts $unloaded_report [format "%7d %s" [dict get $unloaded_kinds $kind] $kind]
+}
+close $unloaded_report
 
 # SLACK
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/setup.rpt
@@ -78,6 +89,9 @@ set hold [sta::worst_slack_cmd min]
 set setup_ps [format %.1f [expr {$setup * 1e12}]]
 set hold_ps [format %.1f [expr {$hold * 1e12}]]
 puts "flat $mode $corner: setup $setup_ps ps, hold $hold_ps ps, unannotated drivers $unannotated (and $unloaded with no load)"
+dict for {kind count} $unloaded_kinds {
+  puts "flat $mode $corner: no load on $count $kind"
+}
 
 set failures {}
 if {!$annotation_read} {

@@ -224,3 +224,4 @@ Records:
    signoff-release-4
    release-2
    handoff
+   flat-2
