@@ -40,6 +40,40 @@ Each level writes its views into ``build/<level>/final/``.
        and ``constraints/decoder_partition.{func,shift}.sdc``
      - ``staircase_decoder.sdc`` and ``constraints/staircase_decoder.{func,shift}.sdc``
 
+Corners and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The three corners differ only in their cells and derates. Each reads the
+ASAP7 cell libraries of its own process corner, with the voltage and
+temperature that those libraries state, and the SRAMs' single typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell libraries
+     - supply, temperature
+     - derates
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+     - 0.95 early, 1.05 late; SRAM cells 0.90 and 1.10
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+     - as slow
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+     - as slow
+
+Wires have one RC set at every corner. The kit's extraction rules for the
+router (``rcx_patterns.rules`` of the ASAP7 platform) hold a single model,
+so each level's three SPEF files are extracted with the same model and are
+equal byte for byte, and the hand-off manifest shows one checksum for the
+three. The chip's own extraction may add RC corners, which these views do
+not model.
+
 The SRAMs are ASAP7 ``fakeram_256x64`` and ``fakeregfile_128x64``. Their
 Liberty is a single typical view, so their timing in every corner, and the
 power figures that include them, are estimates. The register file has no
@@ -175,6 +209,16 @@ The SDC sets the ingest inputs at 450 ps and the egress outputs at 400 ps
 on ``clk``, and the register port at 2.5 ns each way on ``mgmt_clk``. Both
 resets are asynchronous at the port and synchronized inside. The register
 port is a four-phase handshake and may be driven from any clock.
+
+``make flat-timing-eco`` times the whole decoder flat, with each partition
+instance's SPEF read under its path. Every driver that has a load is
+annotated. The script also lists 15,875 drivers without a load, counted by
+cell and pin in ``unloaded.rpt`` beside each report: every one is the
+inverted carry output (``CON``) of a full-adder cell, 2,639 in each
+partition and 41 in the top's own logic (run ``flat-2``). Synthesis uses
+``FAx1`` as a three-input XOR in the GF(2^8) arithmetic and reads only its
+sum. None of them is a port, a register output or the output of any other
+cell, so no net that should carry a load is left open.
 
 Test
 ----

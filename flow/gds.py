@@ -66,7 +66,11 @@ def main():
         print(f"gds: no layout for {len(refused)} cell(s): {', '.join(refused[:20])}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # A fixed date keeps the file equal from one build of a commit to the next.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds: {args.out}, top {top.name}, {len(placed)} cells, {len(missing)} left empty")
     return 0
 
