@@ -329,7 +329,7 @@ $(ECO_TOP_FINAL)/$(TOP)_%.lib: $(ECO_TOP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(PARTIT
 $(ECO_TOP_FINAL)/$(TOP).lef: $(ECO_TOP_FINAL)/$(TOP)_slow.lib
 
 .PHONY: handoff
-handoff: eco-top $(foreach c,slow typical fast,$(ECO_TOP_FINAL)/$(TOP)_$(c).lib) $(ECO_TOP_FINAL)/$(TOP).lef
+handoff: eco-top $(foreach c,slow typical fast,$(ECO_TOP_FINAL)/$(TOP)_$(c).lib) $(ECO_TOP_FINAL)/$(TOP).lef flat-timing-eco
 	$(PYTHON) flow/handoff.py --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
 	cp $(BUILD_DIR)/handoff.rst runs/handoff.rst
 
