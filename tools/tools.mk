@@ -58,6 +58,46 @@ $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v: $(call stamp,tools/syn
 $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: $(call stamp,tools/synth.tcl flow/cell_report.py $(TOP_RTL) $(SDC_DEPENDENCIES))
 	$(call synthesize,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition)
 
+# SYNTHESIS BY UNIT
+# The release's script and settings, once with the units kept as blocks of
+# their own and once optimised flat and then grouped into every module.
+# Neither netlist goes to layout.
+UNIT_BUILD_DIR ?= $(BUILD_DIR)/unit_area
+UNIT_SYNTH_THREADS ?= 4
+PARTITION_UNITS ?= row_store syndrome_engine syndrome_memory pass_control key_equation_solver \
+  chien_forney correction_unit message_tx message_rx
+TOP_UNITS ?= reset_sync ingest_distributor window_sequencer correction_crossbar output_collector \
+  register_port register_file
+
+# $(call synthesize_units,TOP,RTL,SDC,EXTRA OPTIONS)
+define synthesize_units
+@mkdir -p $(@D)
+@rm -f $@ $(@D)/$(1).run.json
+@echo "synthesis by unit: $(1) into $(@D)"
+@$(GATESYN) --run-record $(@D)/$(1).run.json tools/synth_units.tcl -top $(1) -out $(@D) \
+  -rtl '$(2)' -sdc '$(3)' -libs '$(SYNTH_LIBS)' -macro_libs '$(MACRO_LIBS)' \
+  -threads $(UNIT_SYNTH_THREADS) $(4) > $(@D)/$(1).log 2>&1 \
+  || { tail -n 20 $(@D)/$(1).log; rm -f $@; echo "synthesis: $(1) failed (see $(@D)/$(1).log)"; exit 1; }
+@grep -E '^(Warning|ERROR|Note: \[FLOW-040\])' $(@D)/$(1).log || true
+endef
+
+UNIT_SYNTH_DEPENDENCIES = $(call stamp,tools/synth.tcl tools/synth_units.tcl $(SDC_DEPENDENCIES))
+
+$(UNIT_BUILD_DIR)/decoder_partition/kept/decoder_partition.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(PARTITION_RTL))
+	$(call synthesize_units,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),-keep '$(PARTITION_UNITS)')
+
+$(UNIT_BUILD_DIR)/decoder_partition/grouped/decoder_partition.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(PARTITION_RTL))
+	$(call synthesize_units,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),-across 1)
+
+$(UNIT_BUILD_DIR)/staircase_decoder/kept/staircase_decoder.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(TOP_RTL))
+	$(call synthesize_units,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition -keep '$(TOP_UNITS)')
+
+$(UNIT_BUILD_DIR)/staircase_decoder/grouped/staircase_decoder.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(TOP_RTL))
+	$(call synthesize_units,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition -across 1)
+
+.PHONY: synth-units
+synth-units: $(foreach level,decoder_partition staircase_decoder,$(foreach kind,kept grouped,$(UNIT_BUILD_DIR)/$(level)/$(kind)/$(level).v))
+
 # LATE CHANGE
 # The partition's RTL with the ECO's patches applied, in a copy that the
 # Makefile prepares, synthesized with the frozen design's script.
