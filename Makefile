@@ -40,6 +40,7 @@ help:
 	@echo "make flat-timing     flat timing of both levels, both modes, SS and FF"
 	@echo "make early           early sign-off of constraints and taps at both levels"
 	@echo "make signoff         both levels to GDS, whole sign-off runs and own checks"
+	@echo "make area-by-unit    cells, area and power of both levels by unit"
 	@echo "make ci              all that CI runs"
 
 # MODEL AND CASES
@@ -410,6 +411,28 @@ slvt-share: final-partition final-top
 	@set -o pipefail; status=0; for netlist in $(PART_FINAL)/$(PARTITION).v $(TOP_FINAL)/$(TOP).v; do \
 	  echo "slvt: $$netlist"; $(PYTHON) flow/cell_report.py $$netlist --max-slvt $(SLVT_MAX_PERCENT) | tail -n 2 || status=1; \
 	done; exit $$status
+
+# AREA AND POWER BY UNIT
+# Both levels' synthesized cells by unit, kept, grouped and by cone, and the
+# routed partition's power by unit from the sign-off run's own table.
+# LAYOUT_BUILD_DIR may name another build of the same commit that holds the
+# routed netlist and the sign-off runs.
+LAYOUT_BUILD_DIR ?= $(BUILD_DIR)
+UNIT_LEFS = $(addprefix $(ASAP7_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+UNIT_FIGURES = $(PYTHON) flow/area_by_unit.py --liberty $(CHECK_LIBS) $(MACRO_LIBS) --lef $(UNIT_LEFS)
+
+.PHONY: area-by-unit
+area-by-unit: synth-units synth-partition synth-top
+	$(UNIT_FIGURES) --top $(PARTITION) --flat $(PART_DIR)/synth/$(PARTITION).v \
+	  --kept $(UNIT_BUILD_DIR)/$(PARTITION)/kept/$(PARTITION).v \
+	  --grouped $(UNIT_BUILD_DIR)/$(PARTITION)/grouped/$(PARTITION).v \
+	  --routed $(LAYOUT_BUILD_DIR)/$(PARTITION)/final/$(PARTITION).v \
+	  --instances $(LAYOUT_BUILD_DIR)/signoff/$(PARTITION)/power/instances.tsv \
+	  --limits signoff/$(PARTITION).limits.toml --report $(LAYOUT_BUILD_DIR)/signoff/$(PARTITION)/report.json \
+	  --out $(UNIT_BUILD_DIR)/$(PARTITION)
+	$(UNIT_FIGURES) --top $(TOP) --flat $(TOP_DIR)/synth/$(TOP).v --box $(PARTITION)=$(PART_DIR)/synth/$(PARTITION).v \
+	  --kept $(UNIT_BUILD_DIR)/$(TOP)/kept/$(TOP).v --grouped $(UNIT_BUILD_DIR)/$(TOP)/grouped/$(TOP).v \
+	  --report $(LAYOUT_BUILD_DIR)/signoff/$(TOP)/report.json --out $(UNIT_BUILD_DIR)/$(TOP)
 
 # WHOLE SIGN-OFF
 # Every level of the frozen design and of the ECO, from a clean checkout to

@@ -742,9 +742,7 @@ The first synthesis fixed the figures below (run ``synth-1`` in the run
 records). CHIEN_WIDTH may lie between 24 and 32 and was to be set nearest
 24,000 partition cells. At its minimum of 24 the partition already holds
 about 33,900 cells, so CHIEN_WIDTH stays at 24 and the planned size is
-corrected here instead. The solver and the Chien and Forney unit take about
-13,000 cells between them, and the two column accumulator banks, which the
-review added, about 2,000 flops.
+corrected here instead.
 
 The specification's limits give each level a planned size in cells (48,000
 for the partition, 28,000 for the top's own logic). That figure is the size
@@ -762,10 +760,10 @@ a block period, and is not an open item.
      - measured
    * - partition cells
      - 24,000
-     - 33,892 (8,076 registers)
+     - 33,881 (8,087 registers)
    * - top cells of its own
      - 14,000
-     - 10,951 (4,560 registers)
+     - 11,027 (4,563 registers)
    * - CHIEN_WIDTH
      - 24 to 32
      - 24
@@ -775,6 +773,83 @@ a block period, and is not an open item.
    * - die
      - about 400 x 280 um
      - 430.70 x 314.28 um
+
+The release's units are measured in run ``area-1``. Cells are counted on the
+flat netlist, registers by their path and every other gate shared among the
+registers it feeds. Synthesis with the units kept apart gives 1% more cells
+in total. Power is the sign-off figure at TT on the workload, with the
+stated macro power in the unit that holds the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - routed power, mW
+   * - ``syndrome_engine``
+     - 8,678
+     - 2,205
+     - 2.9
+   * - ``chien_forney``
+     - 7,414
+     - 652
+     - 0.9
+   * - ``syndrome_memory``
+     - 4,402
+     - 419
+     - 9.1
+   * - ``key_equation_solver``
+     - 4,009
+     - 408
+     - 0.6
+   * - ``row_store``
+     - 3,419
+     - 1,306
+     - 36.1
+   * - ``message_tx``
+     - 2,764
+     - 1,492
+     - 0.2
+   * - ``correction_unit``
+     - 1,657
+     - 918
+     - 0.2
+   * - ``message_rx``
+     - 729
+     - 371
+     - 0.1
+   * - ``pass_control``
+     - 302
+     - 56
+     - 0.1
+   * - partition's own logic
+     - 508
+     - 260
+     - 0.7
+   * - clock tree
+     - n/a
+     - n/a
+     - 2.3
+   * - partition
+     - 33,881
+     - 8,087
+     - 53.1
+
+The macros draw 43.8 mW of the 53.1 mW, 27 mW of it the stated macro power
+below. The largest structures are the two column accumulator banks (about
+6,000 cells, 2,048 of them registers), the solver's
+thirteen cells of two general multipliers, the Chien root test over 24
+lanes with four slots of Forney multipliers, and the 32-entry transmit
+queue. Each is needed at 64 decodes a partition a block period, so the
+first estimate of 24,000 cells cannot be met without cutting the function.
+
+The target after the release is 31,500 partition cells and 39 mW for the
+routed partition at TT on the workload. It rests on table lookups replaced
+by arithmetic, clock gates in place of enable multiplexers, macro clocks
+gated by their enables and the row syndrome inputs held outside own beats
+(run ``area-1``). Throughput, latency, correction capability, scan and the
+counters stay as they are.
 
 RTL freeze
 ----------

@@ -225,3 +225,5 @@ Records:
    release-2
    handoff
    flat-2
+   handoff-2
+   area-1
