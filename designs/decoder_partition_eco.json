@@ -61,7 +61,7 @@
       "+test=four_in_final_pass +cases=tests/cases/eco",
       "+test=rejected_then_crossing +cases=tests/cases/eco",
       "+test=five_seen_as_four +cases=tests/cases/eco",
-      "+test=rejected_last_read,rejected_burst +cases=tests/cases/eco"
+      "+test=rejected_last_read,rejected_burst,final_pass_cutoff +cases=tests/cases/eco"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,6 +34,9 @@ class Case:
         self.burst = None                 # (period, pass, partition, write-backs)
         self.exact = False                # the bench also expects no late pass, skip or drop
         self.error_free_from = None       # first block of an error-free tail that must leave exact
+        self.skips = []                   # (period, pass, index) that the design skips, repeated by the model
+        self.late = 0                     # late passes that the design counts
+        self.cutoff = None                # (period, codewords skipped by its end)
 
     def idle(self, cycles):
         self.stream.extend([sc.IDLE] * cycles)
@@ -244,13 +247,14 @@ def build_short():
 # corrects, and the rest of five in the next block, each on a link codeword.
 # The late change's pass 4 rejects four-symbol corrections, so its case uses
 # three errors and 48 codewords for the same 144 write-backs.
-def build_overload(located=sc.CAPABILITY):
-    case = Case("overload", 15)
-    clean_blocks = [case.encoder.next_block() for _ in range(12)]
+def build_overload(located=sc.CAPABILITY, partition=0, blocks=12):
+    name = "overload" if partition == 0 else "overload_partition_%d" % partition
+    case = Case(name, 15 + partition)
+    clean_blocks = [case.encoder.next_block() for _ in range(blocks)]
     received = [sc.copy_block(block) for block in clean_blocks]
     burst = 4
     write_backs = 144
-    rows = list(range(0, sc.SIZE, sc.PARTITIONS))
+    rows = list(range(partition, sc.SIZE, sc.PARTITIONS))
     columns = list(range(write_backs // located))
     links_each = sc.CAPABILITY + 1 - located
     links = sorted(case.random.sample(range(sc.SIZE), len(columns) * links_each // 4))
@@ -266,14 +270,14 @@ def build_overload(located=sc.CAPABILITY):
     def error(block, row, column):
         return received[block][row][column] ^ clean_blocks[block][row][column]
 
-    # burst rows of partition 0
+    # burst rows of one partition
     for row in rows:
         chosen = [column for column in columns if row in rows_of[column]]
         values = search_values(case.random, [sc.SIZE + column for column in chosen])
         for column, value in zip(chosen, values):
             case.flip(received[burst], row, column, value)
-    case.note("block %d rows %s (partition 0): %d errors each in columns %d-%d, rejected by the row decode"
-              % (burst, " ".join(str(row) for row in rows), len(columns) * located // len(rows),
+    case.note("block %d rows %s (partition %d): %d errors each in columns %d-%d, rejected by the row decode"
+              % (burst, " ".join(str(row) for row in rows), partition, len(columns) * located // len(rows),
                  columns[0], columns[-1]))
 
     # fifth error in the next block
@@ -310,15 +314,24 @@ def build_overload(located=sc.CAPABILITY):
 
     for clean, block in zip(clean_blocks, received):
         case.send(clean, block)
-    case.burst = (burst + 4, 4, 0, located * len(columns))
-    case.note("pass 4 of period %d: %d write-backs into block %d, all for partition 0"
-              % (burst + 4, located * len(columns), burst))
-    case.note("blocks %d-%d error free, block %d takes the row-store slot of block %d"
-              % (burst + 3, len(clean_blocks) - 1, burst + 5, burst))
+    case.burst = (burst + 4, 4, partition, located * len(columns))
+    case.note("pass 4 of period %d: %d write-backs into block %d, all for partition %d"
+              % (burst + 4, located * len(columns), burst, partition))
+    if len(clean_blocks) > burst + 5:
+        case.note("blocks %d-%d error free, block %d takes the row-store slot of block %d"
+                  % (burst + 3, len(clean_blocks) - 1, burst + 5, burst))
+    elif len(clean_blocks) == burst + 4:
+        case.note("block %d error free" % (burst + 3))
     return case
 
 
-BUILDERS = (build_workload, build_errors, build_align, build_short, build_overload)
+# The same burst into the rows of partitions 1 and 3, which no other case
+# overloads, with a shorter error-free tail.
+def build_partition_bursts(located=sc.CAPABILITY):
+    return [lambda partition=partition: build_overload(located, partition, blocks=8) for partition in (1, 3)]
+
+
+BUILDERS = (build_workload, build_errors, build_align, build_short, build_overload) + tuple(build_partition_bursts())
 
 
 # LATE CHANGE CASES
@@ -345,10 +358,25 @@ def decode_events(trace):
     return applied, rejected
 
 
+def case_omissions(case):
+    if not case.skips:
+        return None
+    grid = next(time for time, (valid, start, _) in enumerate(case.stream) if valid and start)
+    return sc.Omissions(sc.Skip(grid, period, pass_number, index) for period, pass_number, index in case.skips)
+
+
+def run_model(case, reject_final_four, trace=None):
+    omissions = case_omissions(case)
+    model = sc.StaircaseModel(trace, omissions=omissions, reject_final_four=reject_final_four)
+    outputs = sc.run(case.stream, len(case.stream) + sc.LATENCY + DRAIN, model)
+    if omissions is not None and omissions.unused() != ([], []):
+        raise RuntimeError("%s: skips that meet no decode: %s" % (case.name, omissions.unused()[0]))
+    return model, outputs
+
+
 def simulate(case, reject_final_four):
     trace = []
-    model = sc.StaircaseModel(trace, reject_final_four=reject_final_four)
-    outputs = sc.run(case.stream, len(case.stream) + sc.LATENCY + DRAIN, model)
+    model, outputs = run_model(case, reject_final_four, trace)
     return model, outputs, trace
 
 
@@ -580,11 +608,62 @@ def build_rejected_burst():
     return case
 
 
+# Pass 1 of period 3 corrects four symbols in 76 rows of block 3, all in
+# columns of partition 0. Its messages back up behind partition 0, and pass 3
+# of period 4 starts at 360 in every partition. Any start from 352 to 376 ends
+# its reads by 496 and brings its marker after 496, so pass 4 reads nothing.
+# The marker that pass 4 then owes takes slot 504, and pass 1 starts a slot
+# late. In period 5 a marker riding a read at slot t arrives at t+31 to t+33,
+# latest in column 0, so a pass behind a late one starts at t+32 in column 2
+# and at t+40 in columns 0 and 1. These starts are the design's, as the bench
+# shows them; the model only repeats the skips.
+CUTOFF_TRAFFIC_ROWS = 76
+
+
+def build_final_pass_cutoff():
+    errors = positions(1, [0, 7, 20, 50], range(84, 90))
+    for partition in range(sc.PARTITIONS):
+        errors.append((2, 84 + partition, 30 + partition, None))
+        errors += positions(3, [30 + partition], range(40 + 4 * partition, 44 + 4 * partition))
+    traffic = [row for row in range(sc.SIZE) if not 30 <= row < 36][:CUTOFF_TRAFFIC_ROWS]
+    for row in traffic:
+        errors += positions(3, [row], [sc.PARTITIONS * ((row + 4 * step) % 16) for step in range(4)])
+    applied = {Decode(3, 1, 2, row): 4 for row in traffic}
+    applied.update({Decode(4, 1, 3, index): 1 for index in range(40, 64)})
+    applied.update({Decode(5, 3, 2, index): 1 for index in range(30, 36)})
+    rejected = [Decode(5, 4, 1, index) for index in range(84, 90)]
+    applied_rule_off = dict(applied)
+    applied_rule_off.update({decode: 4 for decode in rejected})
+    case = build_directed(
+        "final_pass_cutoff", 28, errors, applied, rejected, applied_rule_off,
+        [(1, row, column) for row in (0, 7, 20, 50) for column in range(84, 90)],
+        ["block 3 rows %d-%d and %d-%d: 4 errors each in columns of partition 0, corrected in pass 1 of"
+         " period 3, whose %d messages to partition 0 hold up the markers of every source"
+         % (traffic[0], 29, 36, traffic[-1], sc.CAPABILITY * len(traffic)),
+         "period 4: pass 2 starts late when pass 1 ends, pass 3 starts late at 360, its marker arrives"
+         " after 496, and pass 4 skips all 96 codewords of pair (0, 1)",
+         "the marker of the skipped pass takes slot 504, so pass 1 of period 4 starts at 512, late, and"
+         " pass 2 of period 5 at 64, late",
+         "period 5: pass 3 late in partitions 0 1 3 4, pass 4 late in partitions 0 and 3, which read"
+         " index 14 at 496 and skip codewords 90 and 93 of pair (1, 2); late passes 30, skipped 98",
+         "block 1 rows 0 7 20 50 in columns 84-89, block 2 (84+p, 30+p), block 3 row 30+p in columns 40+4p"
+         " to 43+4p for p = 0-5: codewords 84-89 of pair (1, 2) hold 4 errors after pass 3 of period 5 and"
+         " are rejected in pass 4 of period 5, codewords 84 and 87 as the reads at the cut-off",
+         "those two reads still carry their markers, so pass 2 of period 6 starts on time"])
+    case.skips = [(4, 4, index) for index in range(sc.SIZE)] + [(5, 4, 90), (5, 4, 93)]
+    # passes 2, 3 and 1 of period 4 and pass 2 of period 5 everywhere, pass 3 of period 5 in columns 0
+    # and 1, pass 4 in column 0
+    case.late = 4 * sc.PARTITIONS + 4 + 2
+    case.cutoff = (4, sc.SIZE)
+    return case
+
+
 DIRECTED_BUILDERS = (build_four_in_pass_one, build_four_in_pass_two, build_three_in_final_pass,
                      build_four_in_final_pass, build_rejected_then_crossing, build_five_seen_as_four,
-                     build_rejected_last_read, build_rejected_burst)
+                     build_rejected_last_read, build_rejected_burst, build_final_pass_cutoff)
 ECO_BUILDERS = (build_workload, build_errors, build_align, build_short,
-                lambda: build_overload(located=sc.CAPABILITY - 1)) + DIRECTED_BUILDERS
+                lambda: build_overload(located=sc.CAPABILITY - 1)) + DIRECTED_BUILDERS \
+    + tuple(build_partition_bursts(located=sc.CAPABILITY - 1))
 
 
 # OUTPUT
@@ -652,15 +731,17 @@ def rule_lines(case, counters, outputs):
          or "none"),
     ]
     if case.exact:
-        lines += [("late_passes_expected", 0), ("skipped_expected", 0), ("dropped_expected", 0)]
+        lines += [("late_passes_expected", case.late), ("skipped_expected", len(case.skips)),
+                  ("dropped_expected", 0)]
+    if case.cutoff is not None:
+        lines += [("cutoff_period", case.cutoff[0]), ("cutoff_skipped_expected", case.cutoff[1])]
     return lines
 
 
 def write_case(case, directory, reject_final_four=False):
     length = len(case.stream) + sc.LATENCY + DRAIN
     trace = []
-    model = sc.StaircaseModel(trace, reject_final_four=reject_final_four)
-    outputs = sc.run(case.stream, length, model)
+    model, outputs = run_model(case, reject_final_four, trace)
     counters = model.counters
 
     folder = directory / case.name

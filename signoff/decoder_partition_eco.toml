@@ -58,3 +58,16 @@ load_ff = 4
 what = "unread_input"
 names = ["msg_rx_data[0]", "msg_rx_data[1]", "msg_rx_data[4]", "msg_rx_data[5]", "msg_rx_data[6]"]
 reason = "the destination field and the two spare bits of an incoming message are for the crossbar; the destination has no use for them"
+
+# FAULTS OF THE BENCH
+# Each patch mirrors a mutant that once survived, or a hazard of the review,
+# and applies to rtl/ ahead of the ECO's own patch.
+[[fault]]
+patch = "tests/faults/past_cutoff_partition_0.patch"
+build = "make build/eco/rtl/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cutoff_marker_on_rejection.patch"
+build = "make build/eco/rtl/patched"
+fails = "bench"

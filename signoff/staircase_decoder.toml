@@ -90,3 +90,9 @@ load_ff = 4
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are word aligned and the interface ignores the two low bits"
+
+# FAULTS OF THE BENCH
+# Each patch mirrors a mutant that once survived and applies to rtl/.
+[[fault]]
+patch = "tests/faults/credit_reset_5_to_4.patch"
+fails = "bench"

@@ -100,3 +100,26 @@ load_ff = 4
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are word aligned and the interface ignores the two low bits"
+
+# FAULTS OF THE BENCH
+# Each patch mirrors a mutant that once survived and applies to rtl/ ahead
+# of the ECO's own patch.
+[[fault]]
+patch = "tests/faults/started_inverted_part5.patch"
+build = "make build/eco/rtl/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/partition_3_drop_in_flush.patch"
+build = "make build/eco/rtl/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/partition_0_stall_held.patch"
+build = "make build/eco/rtl/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/partition_1_drop_held.patch"
+build = "make build/eco/rtl/patched"
+fails = "bench"

@@ -72,9 +72,9 @@ module staircase_tb;
 
   // Directed cases of the late change. One run takes one or more, joined by commas, each after a
   // core reset of its own.
-  string directed_names [8] = '{"four_in_pass_one", "four_in_pass_two", "three_in_final_pass",
+  string directed_names [9] = '{"four_in_pass_one", "four_in_pass_two", "three_in_final_pass",
                                 "four_in_final_pass", "rejected_then_crossing", "five_seen_as_four",
-                                "rejected_last_read", "rejected_burst"};
+                                "rejected_last_read", "rejected_burst", "final_pass_cutoff"};
 
   // DESIGN PORTS
   logic         clk = 1'b0;
@@ -147,6 +147,8 @@ module staircase_tb;
   longint info_dropped;
   longint info_rejections;
   longint info_error_free_from;
+  longint info_cutoff_period;
+  longint info_cutoff_skipped;
 
   // PLAYER STATE
   bit  replay_on;
@@ -228,6 +230,8 @@ module staircase_tb;
     info_dropped = -1;
     info_rejections = -1;
     info_error_free_from = -1;
+    info_cutoff_period = -1;
+    info_cutoff_skipped = -1;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -249,6 +253,8 @@ module staircase_tb;
           "dropped_expected": info_dropped = value;
           "rejections_expected": info_rejections = value;
           "error_free_from_block": info_error_free_from = value;
+          "cutoff_period": info_cutoff_period = value;
+          "cutoff_skipped_expected": info_cutoff_skipped = value;
           default: ;
         endcase
       end
@@ -784,6 +790,88 @@ module staircase_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // STALL CASE
+  // A block of zeros and then a block with four errors in every own row of partition 0, all in
+  // columns of bank 0 (words 0, 0, 1 and 2), so that its local write-backs issue at most every other
+  // cycle. Twelve codewords of the other partitions, also columns of bank 0, each correct two bytes
+  // of block 0 in rows of partition 0 in the same pass, and these incoming write-backs take turns
+  // with the local ones. The write-backs of partition 0 then back up into its transmit queue. The
+  // other partitions send two messages for each of their few codewords, far fewer than a read needs
+  // room for, so only partition 0 can stall.
+  localparam int STALL_BLOCKS = 2;
+  localparam int STALL_COLUMNS [4] = '{0, 6, 36, 66};
+  localparam int STALL_INCOMING [12] = '{1, 2, 3, 4, 5, 7, 33, 34, 35, 37, 38, 39};
+  localparam int STALL_INCOMING_ROWS [2] = '{0, 6};
+  localparam int STALL_CORRECTIONS = ROWS / PARTITIONS + $size(STALL_INCOMING);
+  localparam int STALL_SYMBOLS = 4 * ROWS / PARTITIONS + 2 * $size(STALL_INCOMING);
+
+  task automatic make_stall_case();
+    int line;
+    input_lines = STALL_BLOCKS * BLOCK_BEATS;
+    expected_lines = input_lines + LATENCY;
+    case_lines = expected_lines;
+    for (line = 0; line < case_lines; line++) begin
+      stimulus[line] = '0;
+      expected[line] = '0;
+    end
+    for (line = 0; line < input_lines; line++) begin
+      stimulus[line][129] = 1'b1;
+      expected[line + LATENCY][129] = 1'b1;
+    end
+    block_start_line.delete();
+    for (int block = 0; block < STALL_BLOCKS; block++) begin
+      block_start_line.push_back(block * BLOCK_BEATS);
+      stimulus[block * BLOCK_BEATS][128] = 1'b1;
+      expected[block * BLOCK_BEATS + LATENCY][128] = 1'b1;
+    end
+    for (int row = 0; row < ROWS; row += PARTITIONS) begin
+      foreach (STALL_COLUMNS[error]) begin
+        line = BLOCK_BEATS + ROW_BEATS * row + STALL_COLUMNS[error] / 16;
+        stimulus[line][8 * (STALL_COLUMNS[error] % 16) +: 8] = 8'(row + error + 1);
+      end
+    end
+    foreach (STALL_INCOMING[index]) begin
+      foreach (STALL_INCOMING_ROWS[error]) begin
+        line = ROW_BEATS * STALL_INCOMING_ROWS[error] + STALL_INCOMING[index] / 16;
+        stimulus[line][8 * (STALL_INCOMING[index] % 16) +: 8] = 8'(index + error + 1);
+      end
+    end
+  endtask
+
+  task automatic stall_checks();
+    counter_values_t values;
+    logic [31:0] stalls;
+    core_reset();
+    make_stall_case();
+    start_replay();
+
+    // pass 1 of the error block starts at local cycle 504
+    wait_line(BLOCK_BEATS + COUNTER_SAMPLE_CYCLE);
+    reg_read(ADDR_COUNTERS + 8'(4 * STALLS), stalls);
+    if (stalls != 0)
+      fail($sformatf("stall case: STALLS %0d before the error block is decoded, expected 0", stalls));
+
+    fork
+      finish_replay();
+      begin
+        wait_line(settle_line());
+        read_counters(values);
+      end
+    join
+    judge_output("stall case");
+    show_counters("of the stall case", values);
+    if (values[STALLS] == 0)
+      fail("stall case: STALLS still 0 after the write-backs of partition 0 backed up");
+    if (values[DECODED] != PAIR_DECODES || values[CORRECTED] != STALL_CORRECTIONS
+        || values[SYMBOLS] != STALL_SYMBOLS || values[FAILED] != 0)
+      fail($sformatf("stall case: DECODED %0d CORRECTED %0d SYMBOLS %0d FAILED %0d, expected %0d, %0d, %0d and 0",
+                     values[DECODED], values[CORRECTED], values[SYMBOLS], values[FAILED], PAIR_DECODES,
+                     STALL_CORRECTIONS, STALL_SYMBOLS));
+    if (values[SKIPPED] != 0 || values[DROPPED] != 0)
+      fail($sformatf("stall case: SKIPPED %0d and DROPPED %0d, expected both at zero", values[SKIPPED],
+                     values[DROPPED]));
+  endtask
+
   // TEST: ERRORS
   task automatic test_errors();
     counter_values_t values;
@@ -809,9 +897,13 @@ module staircase_tb;
     reg_write_value(ADDR_COUNTERS + 8'(4 * WBQ_HIGH), 32'h0000_1234);
     expect_reg(ADDR_COUNTERS + 8'(4 * WBQ_HIGH), '0, "WBQ_HIGH after a write");
     expect_reg(ADDR_SCRATCH, 32'h1357_9BDF, "SCRATCH at the end");
+    stall_checks();
   endtask
 
   // FLUSH CASE
+  typedef int partition_map_t [PARTITIONS];       // partition whose columns hold each row's errors
+  localparam partition_map_t TO_PARTITION_ONE = '{default: 1};
+
   // Two blocks of zeros, the second with one error in row 6m + p for every partition p, and then an
   // in_start off the grid while pass 1 applies those decodes. The new grid's first pair takes the
   // same pair slot, so an own update that outlived the flush would show as a correction of the zero
@@ -820,8 +912,9 @@ module staircase_tb;
   // flush discards every message that a source has sent to partition 1. A source that kept the
   // credits they took could no longer send to it, nor send any marker, so the passes after the flush
   // would start late. Three messages take every credit that a source without a reset can hold.
-  task automatic make_flush_case(input int loss_cycle, input int errors);
+  task automatic make_flush_case(input int loss_cycle, input int errors, input partition_map_t destination);
     int loss_line;
+    int column;
     int row;
     int line;
     loss_line = BLOCK_BEATS + loss_cycle;
@@ -840,8 +933,9 @@ module staircase_tb;
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       row = PARTITIONS * FLUSH_INDEX + partition;
       for (int index = 0; index < errors; index++) begin
-        line = BLOCK_BEATS + ROW_BEATS * row + FLUSH_COLUMNS[index] / 16;
-        stimulus[line][8 * (FLUSH_COLUMNS[index] % 16) +: 8] = 8'(16 * index + partition + 1);
+        column = FLUSH_COLUMNS[index] - 1 + destination[partition];
+        line = BLOCK_BEATS + ROW_BEATS * row + column / 16;
+        stimulus[line][8 * (column % 16) +: 8] = 8'(16 * index + partition + 1);
       end
     end
   endtask
@@ -851,12 +945,13 @@ module staircase_tb;
       reg_read(ADDR_COUNTERS + 8'(4 * index), values[index]);
   endtask
 
-  task automatic flush_checks(input string name, input int loss_cycle, input int errors);
+  task automatic flush_checks(input string name, input int loss_cycle, input int errors,
+                              input partition_map_t destination);
     counter_values_t first;
     counter_values_t second;
     int loss_line;
     core_reset();
-    make_flush_case(loss_cycle, errors);
+    make_flush_case(loss_cycle, errors, destination);
     loss_line = block_start_line[2];
     start_replay();
     wait_line(loss_line + COUNTER_SAMPLE_CYCLE);
@@ -878,6 +973,25 @@ module staircase_tb;
     judge_output(name);
   endtask
 
+  // ROTATED CREDIT CASES
+  // A source keeps a credit counter for each destination, and the credit case drains only those
+  // for partition 1. In rotated case k the errors of partition p lie in columns of partition
+  // (p + k) mod 6, so the five cases flush three messages of every source to every other
+  // partition.
+  // These cases flush one cycle before the credit case. The column-0 partitions (0 and 3) send a
+  // cycle ahead of the others, and at cycle 534 the crossbar still takes their first message and
+  // returns its credit.
+  localparam int ROTATED_LOSS_CYCLE = 533;
+
+  task automatic rotated_credit_checks();
+    partition_map_t destination;
+    for (int rotation = 1; rotation < PARTITIONS; rotation++) begin
+      foreach (destination[partition])
+        destination[partition] = (partition + rotation) % PARTITIONS;
+      flush_checks($sformatf("credit case %0d", rotation), ROTATED_LOSS_CYCLE, 3, destination);
+    end
+  endtask
+
   // TEST: ALIGN
   task automatic test_align();
     counter_values_t values;
@@ -892,8 +1006,9 @@ module staircase_tb;
     expect_reg(ADDR_STATUS, {30'd0, 1'b1, model_aligned}, "STATUS after writing bit 0");
     reg_write_value(ADDR_STATUS, 32'h0000_0002);
     expect_reg(ADDR_STATUS, {30'd0, 1'b0, model_aligned}, "STATUS after clearing bit 1");
-    flush_checks("flush case", FLUSH_LOSS_CYCLE, 1);
-    flush_checks("credit case", CREDIT_LOSS_CYCLE, 3);
+    flush_checks("flush case", FLUSH_LOSS_CYCLE, 1, TO_PARTITION_ONE);
+    flush_checks("credit case", CREDIT_LOSS_CYCLE, 3, TO_PARTITION_ONE);
+    rotated_credit_checks();
   endtask
 
   // STRESS CASE
@@ -965,6 +1080,119 @@ module staircase_tb;
                      skipped, PAIR_DECODES * model_pairs, model_pairs));
   endtask
 
+  // CUT CASE
+  // The stress case again, up to its third stress block. There pass 3 still reads at cycle 504 in
+  // every partition while pass 4 waits. The pass 1 command cuts pass 3, pass 4 is cut in the next
+  // cycle at its cut-off, and pass 1 takes over in that odd cycle without having started, so it
+  // must start late in every partition. No other pass can start between the two LATE samples, and
+  // LATE must rise by exactly one for each partition.
+  localparam int CUT_BLOCK = 3;
+  localparam int CUT_SKIPPED_CYCLE = 400;
+  localparam int CUT_BEFORE_CYCLE = 490;
+  localparam int CUT_AFTER_CYCLE = 570;
+
+  task automatic cut_checks();
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_after;
+    core_reset();
+    make_stress_case();
+    start_replay();
+    wait_line(CUT_BLOCK * BLOCK_BEATS + CUT_SKIPPED_CYCLE);
+    reg_read(ADDR_COUNTERS + 8'(4 * SKIPPED), skipped_before);
+    wait_line(CUT_BLOCK * BLOCK_BEATS + CUT_BEFORE_CYCLE);
+    reg_read(ADDR_COUNTERS + 8'(4 * LATE), late_before);
+    wait_line(CUT_BLOCK * BLOCK_BEATS + CUT_AFTER_CYCLE);
+    reg_read(ADDR_COUNTERS + 8'(4 * LATE), late_after);
+    reg_read(ADDR_COUNTERS + 8'(4 * SKIPPED), skipped_after);
+    stop_replay(replay_line);
+    judge_output("cut case");
+    $display("cut case: LATE %0d then %0d, SKIPPED %0d then %0d across the pass 1 command", late_before, late_after,
+             skipped_before, skipped_after);
+    if (skipped_after == skipped_before)
+      fail("cut case: the pass 1 command of the third stress block cut no pass");
+    if (late_after - late_before != PARTITIONS)
+      fail($sformatf("cut case: LATE rose by %0d across the cut, expected %0d, one late pass 1 in each partition",
+                     late_after - late_before, PARTITIONS));
+  endtask
+
+  // BURST INTO PARTITION 1
+  // The overload case's burst, with its 144 write-backs of pass 4 in period 8 all for the rows of
+  // partition 1 in block 4. No other partition holds a write-back of a block that pass 4 could leave
+  // behind, so partition 1 is the only one that can drop. A drop or skip leaves bytes of block 4
+  // uncorrected, and every other block must leave exact.
+  localparam int BURST_BLOCK = 4;
+  localparam int BURST_PERIOD = 8;
+
+  task automatic partition_burst_checks(input string name);
+    counter_values_t values;
+    int hard_before;
+    core_reset();
+    load_case(name);
+    foreach (data_mismatch_period[period])
+      data_mismatch_period[period] = 1'b0;
+    hard_before = hard_mismatches;
+    start_replay();
+    finish_case(values);
+
+    if (values[DROPPED] == 0)
+      fail($sformatf("%s: DROPPED 0, the burst into one partition dropped nothing", name));
+    if (values[WBQ_HIGH] < INCOMING_ENTRIES)
+      fail($sformatf("%s: WBQ_HIGH %0d, the burst did not fill the %0d incoming entries", name, values[WBQ_HIGH],
+                     INCOMING_ENTRIES));
+    if (hard_mismatches != hard_before)
+      fail($sformatf("%s: %0d output cycles differ in valid or start", name, hard_mismatches - hard_before));
+    foreach (data_mismatch_period[period]) begin
+      if (data_mismatch_period[period] && period != BURST_BLOCK)
+        fail($sformatf("%s: the block of period %0d differs, only block %0d may", name, period, BURST_BLOCK));
+    end
+    $display("%s: %0d write-backs dropped, %0d codewords skipped, block %0d %s", name, values[DROPPED],
+             values[SKIPPED], BURST_BLOCK, data_mismatch_period[BURST_BLOCK] ? "differs" : "exact");
+    judged_mismatches = mismatches;
+  endtask
+
+  // FLUSH ON A STALE WRITE-BACK
+  // The same burst into partition 3, cut by a loss of alignment at grid cycle 0 of period 9: in_valid
+  // rises without in_start. From local cycle 572 of period 8 the queue of partition 3 holds only
+  // write-backs of block 4, now stale, and drops one a cycle. The flush reaches partition 3 in place
+  // of its local cycle 0 of period 9, after exactly four drops, while a fifth stale candidate waits,
+  // and a drop in that cycle must not count.
+  // An off-grid in_start cannot be used here. Before grid cycle 0 it would cut period 8 before the
+  // reference model applies its passes, and after it block 4 would begin to leave with bytes that
+  // the drops left uncorrected, so the comparison of runs with skips and drops would fail on it.
+  // Outputs are compared up to the loss and not checked after it.
+  localparam int DROP_CYCLE = 572;
+
+  task automatic stale_flush_checks();
+    logic [31:0] dropped;
+    int loss_line;
+    core_reset();
+    load_case("overload_partition_3");
+    loss_line = block_start_line[0] + (BURST_PERIOD + 1) * BLOCK_BEATS;
+    case_lines = loss_line + BLOCK_BEATS;
+    for (int line = input_lines; line < case_lines; line++)
+      stimulus[line] = '0;
+    stimulus[loss_line][129] = 1'b1;
+    input_lines = loss_line + 1;
+    expected_lines = loss_line;
+    start_replay();
+
+    wait_line(block_start_line[0] + BURST_PERIOD * BLOCK_BEATS + COUNTER_SAMPLE_CYCLE);
+    expect_reg(ADDR_COUNTERS + 8'(4 * DROPPED), '0, "DROPPED before the stale write-backs");
+    wait_line(loss_line);
+    quiet_on = 1'b0;
+    wait_line(loss_line + COUNTER_SAMPLE_CYCLE);
+    reg_read(ADDR_COUNTERS + 8'(4 * DROPPED), dropped);
+    if (dropped != BLOCK_BEATS - DROP_CYCLE)
+      fail($sformatf("stale flush case: DROPPED %0d, expected %0d drops before the flush", dropped,
+                     BLOCK_BEATS - DROP_CYCLE));
+    $display("stale flush case: %0d write-backs dropped before the flush", dropped);
+    expect_reg(ADDR_COUNTERS + 8'(4 * ALIGN_LOST), 32'd1, "ALIGN_LOST in the stale flush case");
+    stop_replay(replay_line);
+    judge_output("stale flush case");
+  endtask
+
   // TEST: OVERLOAD
   // Skip and drop counters are sampled once a period. A drop first seen in the sample of period P
   // concerns block P-4 at the latest, and a skip block P-1 (a pass ended by a third command). One
@@ -1029,6 +1257,9 @@ module staircase_tb;
     end
     $display("FIGURE wbq_high %0d", values[WBQ_HIGH]);
     stress_checks();
+    cut_checks();
+    partition_burst_checks("overload_partition_1");
+    stale_flush_checks();
   endtask
 
   // TEST: CORE RESET
@@ -1258,6 +1489,39 @@ module staircase_tb;
     return 1'b1;
   endfunction
 
+  // CUT-OFF CASES
+  // SKIPPED is read again in the period after the one whose pass 4 the case cuts off, before any
+  // later pass 4 can skip.
+  task automatic check_cutoff_skips(input string name);
+    logic [31:0] skipped;
+    if (info_cutoff_period < 0)
+      return;
+    if (info_cutoff_skipped < 0 || info_cutoff_period + 1 >= block_start_line.size()) begin
+      fail($sformatf("%s: the cut-off period %0d has no sample", name, info_cutoff_period));
+      return;
+    end
+    wait_line(block_start_line[info_cutoff_period + 1] + COUNTER_SAMPLE_CYCLE);
+    reg_read(ADDR_COUNTERS + 8'(4 * SKIPPED), skipped);
+    if (skipped != info_cutoff_skipped)
+      fail($sformatf("%s: SKIPPED %0d after pass 4 of period %0d, expected %0d", name, skipped,
+                     info_cutoff_period, info_cutoff_skipped));
+  endtask
+
+  // The model repeats the case's skips, so its decode counts hold with them.
+  function automatic void check_counts_with_skips(input string name, input counter_values_t value);
+    if (value[SKIPPED] == 0 || value[DROPPED] != 0 || model_losses != 0)
+      return;
+    if (value[DECODED] != info_decodes)
+      fail($sformatf("%s: DECODED %0d, the reference model read %0d", name, value[DECODED], info_decodes));
+    if (value[CORRECTED] != info_corrections)
+      fail($sformatf("%s: CORRECTED %0d, the reference model applied %0d", name, value[CORRECTED],
+                     info_corrections));
+    if (value[SYMBOLS] != info_symbols)
+      fail($sformatf("%s: SYMBOLS %0d, the reference model corrected %0d", name, value[SYMBOLS], info_symbols));
+    if (value[FAILED] != info_failures)
+      fail($sformatf("%s: FAILED %0d, the reference model failed %0d", name, value[FAILED], info_failures));
+  endfunction
+
   task automatic test_directed(input string name);
     counter_values_t values;
     latency_count = 0;
@@ -1270,8 +1534,10 @@ module staircase_tb;
     end
     start_replay();
     expect_reg(ADDR_ID, ID_VALUE, "ID");
+    check_cutoff_skips(name);
     finish_case(values);
     judge_output(name);
+    check_counts_with_skips(name, values);
     if (values[LATE] != info_late)
       fail($sformatf("%s: LATE %0d, expected %0d", name, values[LATE], info_late));
     if (values[SKIPPED] != info_skipped)
