@@ -26,7 +26,8 @@ in its row. Testbench runs are named by their ``+test`` argument.
        block whose egress has started is dropped and counted. Pass 4 reads
        nothing after local cycle 496.
      - ``overload``: the blocks after the burst leave exact, ``DROPPED``
-       reported
+       reported; its burst into partition 1 alone, ``DROPPED`` above zero;
+       the ECO's ``final_pass_cutoff``: 96 codewords skipped at the cut-off
    * - R2
      - A burst over two rows sends about 96 write-backs to one partition
        while its row store is busy with ingest and egress, and the receive
@@ -106,7 +107,8 @@ in its row. Testbench runs are named by their ``+test`` argument.
        that needs a write-back leaves that queue only into a free entry.
        Local corrections have eight entries of their own and stall the
        decoder when those are full.
-     - ``overload``; ``errors`` bursts
+     - ``overload``; ``errors`` bursts; the stall case of ``errors``, in
+       which only partition 0 can stall (``STALLS`` from 0 to above 0)
    * - D2
      - A correctable 24-beat burst puts all 384 messages of pass 1 on one
        partition, which then starts pass 3 late and skips most of pass 4.
@@ -123,7 +125,10 @@ in its row. Testbench runs are named by their ``+test`` argument.
      - The loss flushes every decoder pipeline, queue, credit, marker flag
        and syndrome valid flag in all partitions and the crossbar before the
        new block's first syndrome update.
-     - ``align`` with errors in the blocks before each loss
+     - ``align`` with errors in the blocks before each loss; its credit
+       cases, which flush while every source holds credits of every
+       destination (``LATE`` and ``SKIPPED`` at zero after the flush); the
+       stale flush case of ``overload`` (``DROPPED`` exactly 4)
    * - D4
      - Six markers per source after the last messages of a pass push the
        last destination past the next slot, so a pass starts late in every
@@ -131,7 +136,9 @@ in its row. Testbench runs are named by their ``+test`` argument.
      - major
      - A source writes one marker into all six of its crossbar queues at
        once, and the crossbar delivers one combined marker per destination.
-     - ``workload``: ``LATE`` reported; pass-control unit check
+     - ``workload``: ``LATE`` reported; pass-control unit check; the cut
+       case of ``overload`` (a pass 1 that takes over from a cut pass starts
+       late in every partition)
    * - D5
      - Once a codeword is skipped or a write-back dropped, the testbench
        stops comparing the output, so exactly the riskiest traffic goes
@@ -212,8 +219,10 @@ model with ``reject_final_four`` on.
        end-of-pass marker, or the next pass starts late.
      - major
      - The marker entry does not depend on the decision.
-     - ``rejected_last_read`` (index 15 in every partition, ``LATE`` 0).
-       The same read at the 496 cut-off is not built.
+     - ``rejected_last_read`` (index 15 in every partition, ``LATE`` 0);
+       ``final_pass_cutoff`` (partitions 0 and 3 end pass 4 at the 496
+       cut-off on a rejected read of index 14, ``LATE`` 30 and ``SKIPPED``
+       98 exact, output compared)
    * - E8
      - Under the rule the frozen overload burst is rejected, so the ECO's
        bench would no longer drop write-backs at egress (R1).

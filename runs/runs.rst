@@ -227,3 +227,4 @@ Records:
    flat-2
    handoff-2
    area-1
+   mutants-4
