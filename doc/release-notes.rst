@@ -1,6 +1,39 @@
 Staircase FEC decoder release notes
 ===================================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 hands over the same design as release 1.0. No RTL, layout
+script or view changed: ``make signoff`` on a clean checkout of commit
+``f57b01d`` (run ``signoff-release-5``) rebuilt DEF files and netlists
+equal to release 1.0's at both levels, frozen and ECO, and gave SIGNOFF
+PASS at all four levels with every own check passed. What changed is the
+bench, the hand-off's reproducibility and the notes.
+
+Closed since release 1.0:
+
+* six of the seven mutants that release 1.0 listed as owed a test are
+  caught by new cases inside existing runs, each also planted by sign-off
+  as a deliberate fault (run ``mutants-4``);
+* review case E7 at the 496 cut-off has a directed case,
+  ``final_pass_cutoff``;
+* the GDS files carry fixed dates, so two clean rebuilds of one commit give
+  equal hand-off manifests (run ``handoff-2``);
+* the integration notes say why each level's three SPEF files are equal
+  (one RC model in the kit's extraction rules) and how the corners differ,
+  and what the 15,875 drivers without a load in flat timing are (run
+  ``flat-2``);
+* the partition's cells, area and power are measured by unit, with
+  candidate recoveries and a proposed target for the next release (run
+  ``area-1``).
+
+Still open: ``reset_x_long_core_reset``, as in release 1.0. Known limits
+added to those of release 1.0 below: the owed-marker mutant survives,
+argued unreachable but not proved; several counts of the new cases are
+measured on the design, not derived; the stall case cannot see which
+partition stalled.
+
 Release 1.0
 -----------
 
@@ -68,9 +101,11 @@ Known limits, which no check fails:
 * the rule of the late change acts only on words that reach pass 4 with four
   located errors, and the decoding rule applies a three-error decode of a
   five-error word (design review, cases E9 and E10);
-* a rejected read at the pass-4 cut-off has no directed case;
+* a rejected read at the pass-4 cut-off has no directed case (closed in
+  release 1.0.1);
 * seven mutants of the further draws change what a port or register shows
-  and still survive, each with the test it is owed (run ``mutants-3``);
+  and still survive, each with the test it is owed (run ``mutants-3``; six
+  caught in release 1.0.1);
   eleven more are argued from the RTL to change nothing, without a proof
   by a tool;
 * the skips of the overload case fall on clean codewords, so a skip reaches

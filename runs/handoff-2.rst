@@ -34,3 +34,7 @@ twelve date words of each BGNLIB and BGNSTR record (129 records in the
 partition's file, 171 in the top's) and hashes the rest. Each level's three
 SPEF files still share one checksum, for the reason that the manifest now
 gives.
+
+The release's own ``make handoff``, after ``signoff-release-5`` in its clean
+checkout of ``f57b01d``, wrote a manifest equal to both in every file, size
+and checksum; it is the run record ``handoff``.

@@ -1,8 +1,14 @@
 handoff: views of the ECO'd design
 ==================================
 
-Written by ``make handoff`` (flow/handoff.py) at commit ``32d4ac7``, 40 files.
+Written by ``make handoff`` (flow/handoff.py) at commit ``f57b01d``, 40 files.
 Sizes are in bytes; checksums are SHA-256.
+
+Every file is reproducible: a rebuild of the same commit writes the same bytes,
+since the GDS files carry fixed dates. The three SPEF files of a level are equal,
+because the kit's extraction rules hold a single RC model. The corners differ in
+their cell libraries and derates only (integration notes, section "Corners and
+parasitics").
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +18,7 @@ Sizes are in bytes; checksums are SHA-256.
      - sha256
    * - ``partition/decoder_partition.gds``
      - 65343332
-     - ``68f023bc3cc12aa879d6b7a3e217871cf60488f0a29926f90f44e6e4918f3194``
+     - ``ff6ecc806e21af3239301658542a7a453401180fbf639ff797903089cb85b1f9``
    * - ``partition/decoder_partition.lef``
      - 63641
      - ``b19ba26d3ee9e779c46aa9fc2a485b34eae778539b821f1247466b998f16cb99``
@@ -57,7 +63,7 @@ Sizes are in bytes; checksums are SHA-256.
      - ``cd995f936d952f3c3e0b6890bb35e51f9c6e511e2b3463016318aaa263315be6``
    * - ``top/staircase_decoder.gds``
      - 115028298
-     - ``3559db9b8f04d506e03db8b6f12dfa77e7877ec66d593af1522b9ed466c41a91``
+     - ``24a6f811b378cc84c2dc8d69efb804ed0b66039c3662b7808b90916ed2f67961``
    * - ``top/staircase_decoder.lef``
      - 58365
      - ``6cbe3ed99e2c3b9451e9b813967b45c58e9939e5feef0c5d7ee5094a3613d14d``

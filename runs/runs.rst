@@ -228,3 +228,4 @@ Records:
    handoff-2
    area-1
    mutants-4
+   signoff-release-5
