@@ -8,7 +8,8 @@ Release 1.0.1 hands over the same design as release 1.0. No RTL, layout
 script or view changed: ``make signoff`` on a clean checkout of commit
 ``f57b01d`` (run ``signoff-release-5``) rebuilt DEF files and netlists
 equal to release 1.0's at both levels, frozen and ECO, and gave SIGNOFF
-PASS at all four levels with every own check passed. What changed is the
+PASS at all four levels with every own check passed. Both levels of the
+ECO'd design also pass under ``--release`` (run ``release-3``). What changed is the
 bench, the hand-off's reproducibility and the notes.
 
 Closed since release 1.0:

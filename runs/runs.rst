@@ -229,3 +229,4 @@ Records:
    area-1
    mutants-4
    signoff-release-5
+   release-3
