@@ -1,7 +1,25 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# RELEASES
+# Release 1.1, the recovered partition, is the default and builds in
+# build/r11. Release 1.0.1 keeps its configurations, sources and rules and
+# builds in build/ itself: make RELEASE=1.0.1 TARGET.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0.1)
 BUILD_DIR ?= build
+CONFIG_SUFFIX :=
+else ifeq ($(RELEASE),1.1)
+BUILD_DIR ?= build/r11
+CONFIG_SUFFIX := _r11
+export FLOW_VARIANT := r11
+else
+$(error RELEASE is 1.1 or 1.0.1, not '$(RELEASE)')
+endif
+# The layout scripts and checks find their folder by it.
+export BUILD_DIR
+VARIANT_SETTINGS_PARTITION := $(if $(FLOW_VARIANT),flow/partition/settings_$(FLOW_VARIANT).tcl)
+VARIANT_SETTINGS_TOP := $(if $(FLOW_VARIANT),flow/top/settings_$(FLOW_VARIANT).tcl)
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -20,10 +38,16 @@ $(STAMP_DIR)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-include tools/tools.mk
-
 PARTITION := decoder_partition
 TOP := staircase_decoder
+# Each release signs off its own configurations, whose designs name the RTL.
+PART_CONFIG := $(PARTITION)$(CONFIG_SUFFIX)
+TOP_CONFIG := $(TOP)$(CONFIG_SUFFIX)
+PARTITION_RTL = $(call design_files,designs/$(PART_CONFIG).json)
+TOP_RTL = $(call design_files,designs/$(TOP_CONFIG).json)
+
+include tools/tools.mk
+
 PART_DIR := $(BUILD_DIR)/$(PARTITION)
 TOP_DIR := $(BUILD_DIR)/$(TOP)
 
@@ -55,9 +79,9 @@ check-model:
 # UNIT BENCHES
 .PHONY: units
 units:
-	bash tests/units/run.sh
-	bash tests/units/run_mem.sh
-	bash tests/units/run_ctl.sh
+	BUILD_DIR=$(BUILD_DIR)/units bash tests/units/run.sh
+	BUILD_DIR=$(BUILD_DIR)/units_mem bash tests/units/run_mem.sh
+	BUILD_DIR=$(BUILD_DIR)/units_ctl bash tests/units/run_ctl.sh
 	bash tests/units/run_top.sh
 
 # SIGN-OFF CHECKS OF THE SOURCES
@@ -66,10 +90,10 @@ units:
 bench: bench-partition bench-top
 
 bench-partition:
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(PARTITION).bench
+	$(SIGNOFF) run signoff/$(PART_CONFIG).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(PART_CONFIG).bench
 
 bench-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP).bench
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).bench
 
 # FULL OUTPUT COMPARISON
 # Every bench run again, with the omission monitor bound into the decoder.
@@ -104,14 +128,14 @@ bench-omissions:
 # included, so one run at the top covers both levels.
 .PHONY: coverage mutants
 coverage:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD_DIR)/signoff/$(TOP).coverage
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).coverage
 
 mutants:
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only mutants --out $(BUILD_DIR)/signoff/$(TOP).mutants
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j 8 --only mutants --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).mutants
 
 # PARTITION LAYOUT
 
-$(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/partition/floorplan.tcl flow/partition/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/partition/floorplan.tcl flow/partition/settings.tcl $(VARIANT_SETTINGS_PARTITION) flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
 	$(PNR) flow/partition/floorplan.tcl
 
 $(PART_DIR)/macros.odb: $(PART_DIR)/floorplan.odb $(call stamp,flow/partition/macros.tcl)
@@ -180,10 +204,10 @@ $(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def $(call stamp,flow
 final-partition: $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib) $(PART_FINAL)/$(PARTITION).lef $(PART_FINAL)/$(PARTITION).gds
 
 signoff-partition-route: final-partition
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PARTITION).route
+	$(SIGNOFF) run signoff/$(PART_CONFIG).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PART_CONFIG).route
 
 # TOP LAYOUT
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION)_ss.lib $(call stamp,flow/top/floorplan.tcl flow/top/settings.tcl flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(PART_DIR)/$(PARTITION).lef $(PART_DIR)/$(PARTITION)_ss.lib $(call stamp,flow/top/floorplan.tcl flow/top/settings.tcl $(VARIANT_SETTINGS_TOP) flow/settings/asap7.tcl $(wildcard flow/common/*.tcl) $(SDC_DEPENDENCIES))
 	$(PNR) flow/top/floorplan.tcl
 
 $(TOP_DIR)/macros.odb: $(TOP_DIR)/floorplan.odb $(call stamp,flow/top/macros.tcl)
@@ -384,10 +408,10 @@ flat-timing-eco: eco-top
 early: early-partition early-top
 
 early-partition: $(PART_DIR)/place.def
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --early $(PART_DIR)/place.def --out $(BUILD_DIR)/signoff/$(PARTITION).early
+	$(SIGNOFF) run signoff/$(PART_CONFIG).toml -j $(SIGNOFF_JOBS) --early $(PART_DIR)/place.def --out $(BUILD_DIR)/signoff/$(PART_CONFIG).early
 
 early-top: $(TOP_DIR)/synth/$(TOP).v
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD_DIR)/signoff/$(TOP).early
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).early
 
 $(PART_DIR)/place.def: $(PART_DIR)/place.odb
 
@@ -402,8 +426,8 @@ report-clocks: final-partition final-top
 	done; done; exit $$status
 
 check-targets:
-	$(PYTHON) flow/check_targets.py --partition-report $(BUILD_DIR)/signoff/$(PARTITION)/report.json \
-	  --top-report $(BUILD_DIR)/signoff/$(TOP)/report.json
+	$(PYTHON) flow/check_targets.py --partition-report $(BUILD_DIR)/signoff/$(PART_CONFIG)/report.json \
+	  --top-report $(BUILD_DIR)/signoff/$(TOP_CONFIG)/report.json --partition-final $(PART_FINAL)
 
 # SLVT SHARE OF THE ROUTED NETLISTS
 .PHONY: slvt-share
@@ -427,40 +451,48 @@ area-by-unit: synth-units synth-partition synth-top
 	  --kept $(UNIT_BUILD_DIR)/$(PARTITION)/kept/$(PARTITION).v \
 	  --grouped $(UNIT_BUILD_DIR)/$(PARTITION)/grouped/$(PARTITION).v \
 	  --routed $(LAYOUT_BUILD_DIR)/$(PARTITION)/final/$(PARTITION).v \
-	  --instances $(LAYOUT_BUILD_DIR)/signoff/$(PARTITION)/power/instances.tsv \
-	  --limits signoff/$(PARTITION).limits.toml --report $(LAYOUT_BUILD_DIR)/signoff/$(PARTITION)/report.json \
+	  --instances $(LAYOUT_BUILD_DIR)/signoff/$(PART_CONFIG)/power/instances.tsv \
+	  --limits signoff/$(PART_CONFIG).limits.toml --report $(LAYOUT_BUILD_DIR)/signoff/$(PART_CONFIG)/report.json \
 	  --out $(UNIT_BUILD_DIR)/$(PARTITION)
 	$(UNIT_FIGURES) --top $(TOP) --flat $(TOP_DIR)/synth/$(TOP).v --box $(PARTITION)=$(PART_DIR)/synth/$(PARTITION).v \
 	  --kept $(UNIT_BUILD_DIR)/$(TOP)/kept/$(TOP).v --grouped $(UNIT_BUILD_DIR)/$(TOP)/grouped/$(TOP).v \
-	  --report $(LAYOUT_BUILD_DIR)/signoff/$(TOP)/report.json --out $(UNIT_BUILD_DIR)/$(TOP)
+	  --report $(LAYOUT_BUILD_DIR)/signoff/$(TOP_CONFIG)/report.json --out $(UNIT_BUILD_DIR)/$(TOP)
 
 # WHOLE SIGN-OFF
-# Every level of the frozen design and of the ECO, from a clean checkout to
-# GDS, the whole sign-off run of each and the project's own checks. A top
-# runs after its partition, since its levels check reads that verdict; the
-# frozen design and the ECO run side by side. Each run writes its figures
-# to runs/signoff.csv, which is committed with the run's record. Every run
-# and check goes on after a failure, and make fails at the end.
+# Release 1.1: both levels from a clean checkout to GDS, the whole sign-off
+# run of each and the project's own checks. Release 1.0.1: every level of
+# the frozen design and of the ECO the same way. A top runs after its
+# partition, since its levels check reads that verdict; release 1.0.1's
+# frozen design and ECO run side by side. Each run writes its figures to
+# runs/signoff.csv, which is committed with the run's record. Every run and
+# check goes on after a failure, and make fails at the end.
 SIGNOFF_CORES ?= 7
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/$(1) \
   > $(BUILD_DIR)/signoff/$(1).log 2>&1; status=$$?; grep -E '^(FAIL|PASS|SIGNOFF)' $(BUILD_DIR)/signoff/$(1).log \
   | sed 's/^/$(1): /'; exit $$status
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-partition-run signoff-top-run signoff-partition-eco-run signoff-top-eco-run own-checks
+ifeq ($(RELEASE),1.0.1)
 signoff:
 	@status=0; $(MAKE) final-partition final-top eco-top || status=1; \
 	$(MAKE) -j 2 -k signoff-frozen signoff-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; exit $$status
+else
+signoff:
+	@status=0; $(MAKE) final-partition final-top || status=1; \
+	$(MAKE) -k signoff-top-run || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+endif
 
 signoff-frozen: signoff-top-run
 signoff-eco: signoff-top-eco-run
 
 signoff-partition-run:
 	@mkdir -p $(BUILD_DIR)/signoff
-	@$(call signoff_run,$(PARTITION))
+	@$(call signoff_run,$(PART_CONFIG))
 
 signoff-top-run: signoff-partition-run
-	@$(call signoff_run,$(TOP))
+	@$(call signoff_run,$(TOP_CONFIG))
 
 signoff-partition-eco-run:
 	@mkdir -p $(BUILD_DIR)/signoff
@@ -469,8 +501,12 @@ signoff-partition-eco-run:
 signoff-top-eco-run: signoff-partition-eco-run
 	@$(call signoff_run,$(TOP)_eco)
 
-own-checks: check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \
-  flat-timing-eco report-clocks slvt-share check-targets check-eco-budget reset-check-two-state
+OWN_CHECKS := check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \
+  report-clocks slvt-share check-targets reset-check-two-state
+ifeq ($(RELEASE),1.0.1)
+OWN_CHECKS += flat-timing-eco check-eco-budget
+endif
+own-checks: $(OWN_CHECKS)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

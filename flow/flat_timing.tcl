@@ -9,9 +9,10 @@ set mode $::env(FLAT_MODE)
 set tag [dict get {slow SS fast FF} $corner]
 set top staircase_decoder
 set partition decoder_partition
-set top_final build/$top/final
-set partition_final build/$partition/final
-set report_dir build/flat/$mode.$corner
+set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top_final $build_root/$top/final
+set partition_final $build_root/$partition/final
+set report_dir $build_root/flat/$mode.$corner
 if {[info exists ::env(FLAT_PARTITION_FINAL)]} {
   set partition_final $::env(FLAT_PARTITION_FINAL)
   set report_dir $::env(FLAT_REPORT_DIR)/$mode.$corner

@@ -5,7 +5,8 @@ set corner $::env(CORNER)
 set design [dict get {partition decoder_partition top staircase_decoder} $level]
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set partition decoder_partition
-set final_dir build/$design/final
+set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set final_dir $build_root/$design/final
 
 # LIBRARIES AND DATABASE
 read_lef $tech_lef
@@ -16,8 +17,8 @@ foreach lib [concat [string map [list _SS_ _${tag}_] $corner_libs] $macro_libs] 
   read_liberty $lib
 }
 if {$level eq "top"} {
-  read_lef build/$partition/final/$partition.lef
-  read_liberty build/$partition/final/${partition}_$corner.lib
+  read_lef $build_root/$partition/final/$partition.lef
+  read_liberty $build_root/$partition/final/${partition}_$corner.lib
 }
 read_db $final_dir/$design.odb
 read_spef $final_dir/${design}_$corner.spef

@@ -2,7 +2,7 @@ source flow/settings/asap7.tcl
 
 # DESIGN
 set design decoder_partition
-set netlist_dir build/decoder_partition/synth
+set netlist_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]/decoder_partition/synth
 set mode_sdc constraints/decoder_partition.func.sdc
 set driver_sdc constraints/drivers.sdc
 set clock_ports {clk}
@@ -96,3 +96,10 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set report_corners {slow typical fast}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set extraction_models {slow 0 typical 0 fast 0}
+
+# RELEASE VARIANT
+# A later release's layout overrides some of the settings above in a file
+# of its own (FLOW_VARIANT r11: release 1.1).
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file dirname [info script]]/settings_$::env(FLOW_VARIANT).tcl
+}

@@ -2,7 +2,7 @@ source flow/settings/asap7.tcl
 
 # DESIGN
 set design staircase_decoder
-set netlist_dir build/staircase_decoder/synth
+set netlist_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]/staircase_decoder/synth
 set mode_sdc constraints/staircase_decoder.func.sdc
 set driver_sdc constraints/drivers.sdc
 set clock_ports {clk mgmt_clk}
@@ -128,3 +128,10 @@ set extraction_models {slow 0 typical 0 fast 0}
 # The platform gives the strap layers no resistance, which the grid
 # analysis refuses. These are the extraction rules' values.
 set strap_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# RELEASE VARIANT
+# A later release's layout overrides some of the settings above in a file
+# of its own (FLOW_VARIANT r11: release 1.1).
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file dirname [info script]]/settings_$::env(FLOW_VARIANT).tcl
+}
