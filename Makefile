@@ -103,6 +103,8 @@ OMISSION_DIR := $(BUILD_DIR)/omissions
 OMISSION_TESTS := workload errors align overload reset_core reset_both reset_transfer
 OMISSION_EXPECTED := overload
 OMISSION_RUN_LIMIT_S ?= 300
+# Release 1.1 carries the late change, so it runs the ECO's cases.
+OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)
 
 .PHONY: bench-omissions
 bench-omissions:
@@ -112,7 +114,7 @@ bench-omissions:
 	@status=0; for test in $(OMISSION_TESTS); do \
 	  run=$(OMISSION_DIR)/$$test; expect=; \
 	  case " $(OMISSION_EXPECTED) " in *" $$test "*) expect=--expect-omissions;; esac; \
-	  timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(OMISSION_DIR)/files.f --top staircase_tb +test=$$test +period_ns=1.0 \
+	  timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(OMISSION_DIR)/files.f --top staircase_tb +test=$$test +period_ns=1.0 $(OMISSION_CASES) \
 	    +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1; sim_status=$$?; \
 	  if [ $$sim_status -eq 0 ] && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log; then \
 	    echo "bench $$test: BENCH PASS"; \
@@ -122,6 +124,38 @@ bench-omissions:
 	  $(PYTHON) model/compare_omissions.py --name $$test --stream $$run.stream --omissions $$run.omissions $$expect \
 	    > $$run.compare 2>&1 || status=1; \
 	  cat $$run.compare; \
+	done; exit $$status
+
+# PORT-EXACT COMPARISON WITH RELEASE 1.0.1
+# Every bench run of the ECO and release 1.1 configurations, once on release
+# 1.1's RTL and once on release 1.0.1's RTL with its late change. Each run
+# writes the stream of the output ports and the omission log, cycle by
+# cycle, and the two must be equal byte for byte.
+COMPARE_DIR := $(BUILD_DIR)/compare_1.0.1
+COMPARE_TESTS := workload errors align overload reset_core reset_both reset_transfer \
+  four_in_pass_one,four_in_pass_two,three_in_final_pass four_in_final_pass rejected_then_crossing \
+  five_seen_as_four rejected_last_read,rejected_burst,final_pass_cutoff
+
+.PHONY: compare-1.0.1
+compare-1.0.1: $(ECO_BUILD_DIR)/rtl/patched
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/new $(COMPARE_DIR)/old
+	@bench='sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v tb/staircase_tb.sv tb/omission_monitor.sv'; \
+	printf '%s\n' $(TOP_RTL) $$bench > $(COMPARE_DIR)/new/files.f; \
+	printf '%s\n' $(patsubst rtl/%,$(ECO_BUILD_DIR)/rtl/%,$(call design_files,designs/$(TOP).json)) $$bench > $(COMPARE_DIR)/old/files.f
+	@status=0; for test in $(COMPARE_TESTS); do \
+	  for side in new old; do \
+	    run=$(COMPARE_DIR)/$$side/$$test; \
+	    timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(COMPARE_DIR)/$$side/files.f --top staircase_tb +test=$$test +period_ns=1.0 \
+	      +cases=tests/cases/eco +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1 \
+	      && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log \
+	      || { echo "compare $$test: the $$side RTL's run failed (see $$run.log)"; status=1; }; \
+	  done; \
+	  new=$(COMPARE_DIR)/new/$$test; old=$(COMPARE_DIR)/old/$$test; \
+	  if [ -s $$new.stream ] && cmp -s $$new.stream $$old.stream && cmp -s $$new.omissions $$old.omissions; then \
+	    echo "compare $$test: equal, $$(wc -l < $$new.stream) stream lines, $$(wc -l < $$new.omissions) omission lines"; \
+	  else \
+	    echo "compare $$test: DIFFERENT or empty (cmp $$new.stream $$old.stream)"; status=1; \
+	  fi; \
 	done; exit $$status
 
 # Mutants are drawn over every module of the top's RTL, the partition's

@@ -23,11 +23,15 @@ step() {
   fi
 }
 
+# Release 1.1's configurations. Release 1.0.1's sources, rules and layouts
+# are unchanged and signed off (make RELEASE=1.0.1 signoff), so its own
+# bench, mutant and layout steps no longer run here.
 step model make check-model
 step units make units
 step bench-partition make bench-partition
 step bench-top make bench-top
 step bench-omissions make bench-omissions
+step compare-1.0.1 make compare-1.0.1
 step coverage make coverage
 step mutants make mutants
 step place-partition make place-partition check-partition-floorplan
