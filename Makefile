@@ -77,12 +77,18 @@ check-model:
 	$(PYTHON) model/make_cases.py --check
 
 # UNIT BENCHES
+# Release 1.1 also runs the benches of the units it changes on rtl/r11, and
+# checks its table forms over all 256 values.
 .PHONY: units
 units:
 	BUILD_DIR=$(BUILD_DIR)/units bash tests/units/run.sh
 	BUILD_DIR=$(BUILD_DIR)/units_mem bash tests/units/run_mem.sh
 	BUILD_DIR=$(BUILD_DIR)/units_ctl bash tests/units/run_ctl.sh
 	bash tests/units/run_top.sh
+ifeq ($(RELEASE),1.1)
+	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_r11 R11_DIR=$(CURDIR)/rtl/r11 UNITS=chien_forney bash tests/units/run.sh
+	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_mem_r11 R11_DIR=$(CURDIR)/rtl/r11 bash tests/units/run_mem.sh mem_syndrome_memory mem_table_forms
+endif
 
 # SIGN-OFF CHECKS OF THE SOURCES
 # Each run gets its own folder, since a run empties it first.

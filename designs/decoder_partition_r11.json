@@ -1,16 +1,16 @@
 {
   "top": "decoder_partition",
   "files": [
-    "rtl/gf256_pkg.sv",
+    "rtl/r11/gf256_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/regfile_128x64.sv",
     "rtl/row_store.sv",
     "rtl/syndrome_engine.sv",
-    "rtl/syndrome_memory.sv",
+    "rtl/r11/syndrome_memory.sv",
     "rtl/pass_control.sv",
     "rtl/key_equation_solver.sv",
-    "rtl/chien_forney.sv",
+    "rtl/r11/chien_forney.sv",
     "rtl/r11/correction_unit.sv",
     "rtl/message_tx.sv",
     "rtl/message_rx.sv",

@@ -9,8 +9,20 @@ rtl=${RTL_DIR:-$repo/rtl}
 build=${BUILD_DIR:-$repo/build/units}
 seed=${SEED:-1}
 units=${UNITS:-key_equation_solver chien_forney}
+# a file of R11_DIR stands in for the RTL folder's file of the same name
+r11=${R11_DIR:-}
+
+rtl_file() {
+  if [ -n "$r11" ] && [ -f "$r11/$1" ]; then
+    echo "$r11/$1"
+  else
+    echo "$rtl/$1"
+  fi
+}
 
 mkdir -p "$build"
+# the bench runs from inside the build folder
+build=$(cd "$build" && pwd)
 
 if ! python3 "$here/golden.py" --out "$build" --seed "$seed"; then
   echo "units: golden model failed"
@@ -31,7 +43,7 @@ run_bench() {
 
   if ! verilator --binary -j 4 --assert --timing --timescale 1ns/1ps -Wall -Wno-fatal -Wno-PROCASSINIT \
       --top-module "${unit}_tb" -Mdir "$object" -o "${unit}_tb" \
-      "$rtl/gf256_pkg.sv" "$rtl/$unit.sv" "$here/${unit}_tb.sv" \
+      "$(rtl_file gf256_pkg.sv)" "$(rtl_file "$unit.sv")" "$here/${unit}_tb.sv" \
       > "$build/$unit.build.log" 2>&1; then
     echo "FAIL $unit: build failed, see $build/$unit.build.log"
     failed=$((failed + 1))

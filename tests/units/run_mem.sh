@@ -6,6 +6,8 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 sim_dir=${SIM_DIR:-$root/sim}
 build_dir=${BUILD_DIR:-$root/build/units_mem}
 seed=${SEED:-1}
+# a file of R11_DIR stands in for the RTL folder's file of the same name
+r11_dir=${R11_DIR:-}
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(mem_macros mem_syndrome_memory mem_syndrome_engine mem_row_store)
@@ -17,13 +19,22 @@ if ! command -v verilator >/dev/null; then
 fi
 
 models=("$sim_dir/fakeram_256x64.v" "$sim_dir/fakeregfile_128x64.v" "$sim_dir/ICGx1_ASAP7_75t_R.v")
-common=("$rtl_dir/gf256_pkg.sv" "$rtl_dir/clock_gate.sv" "$rtl_dir/sram_256x64.sv" "$rtl_dir/regfile_128x64.sv")
+rtl_file() {
+  if [ -n "$r11_dir" ] && [ -f "$r11_dir/$1" ]; then
+    echo "$r11_dir/$1"
+  else
+    echo "$rtl_dir/$1"
+  fi
+}
+
+common=("$(rtl_file gf256_pkg.sv)" "$(rtl_file clock_gate.sv)" "$(rtl_file sram_256x64.sv)" "$(rtl_file regfile_128x64.sv)")
 
 declare -A units=(
   [mem_macros]=""
   [mem_syndrome_memory]="syndrome_memory.sv"
   [mem_syndrome_engine]="syndrome_engine.sv"
   [mem_row_store]="row_store.sv"
+  [mem_table_forms]="syndrome_memory.sv"
 )
 
 passed=0
@@ -36,7 +47,7 @@ for bench in "${benches[@]}"; do
   fi
   sources=("${models[@]}" "${common[@]}")
   if [ -n "${units[$bench]}" ]; then
-    sources+=("$rtl_dir/${units[$bench]}")
+    sources+=("$(rtl_file "${units[$bench]}")")
   fi
   sources+=("$root/tests/units/$bench.sv")
   work="$build_dir/$bench"
