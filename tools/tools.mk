@@ -102,7 +102,8 @@ synth-units: $(foreach level,decoder_partition staircase_decoder,$(foreach kind,
 # The partition's RTL with the ECO's patches applied, in a copy that the
 # Makefile prepares, synthesized with the frozen design's script.
 ECO_BUILD_DIR ?= $(BUILD_DIR)/eco
-ECO_PARTITION_RTL = $(patsubst rtl/%,$(ECO_BUILD_DIR)/rtl/%,$(PARTITION_RTL))
+# The patches apply to release 1.0.1's partition under either release.
+ECO_PARTITION_RTL = $(patsubst rtl/%,$(ECO_BUILD_DIR)/rtl/%,$(call design_files,designs/decoder_partition.json))
 
 $(ECO_BUILD_DIR)/decoder_partition/synth/decoder_partition.v: $(ECO_BUILD_DIR)/rtl/patched $(call stamp,tools/synth.tcl flow/cell_report.py $(SDC_DEPENDENCIES))
 	$(call synthesize,decoder_partition,$(ECO_PARTITION_RTL),$(SYNTH_SDC_PARTITION),$(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)'))
@@ -166,6 +167,19 @@ $(BUILD_DIR)/decoder_partition/eq/placed/pass: $(PARTITION_PLACED_NETLIST) $(BUI
 # to their schemes by sign-off instead.
 $(BUILD_DIR)/staircase_decoder/eq/synth/pass: $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v $(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v $(call stamp,tools/eqcheck/job.yaml.in)
 	$(call equivalence,staircase_decoder,$<,$(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v,$(BUILD_DIR)/staircase_decoder/synth/stages,clk mgmt_clk,control_rule: off)
+
+# Release 1.1's synthesized partition against release 1.0.1's RTL with the
+# late change applied, which proves the table forms of release 1.1.
+ifeq ($(RELEASE),1.1)
+$(BUILD_DIR)/decoder_partition/eq_1.0.1/decoder_partition.ref.v: $(ECO_BUILD_DIR)/rtl/patched
+	$(call reference,decoder_partition,$(ECO_PARTITION_RTL),$(addprefix -G ,$(PARTITION_PARAMS)))
+
+$(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v $(BUILD_DIR)/decoder_partition/eq_1.0.1/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in)
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq_1.0.1/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
+
+.PHONY: equiv-against-1.0.1
+equiv-against-1.0.1: $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass
+endif
 
 .PHONY: synth-partition synth-top equiv-partition equiv-partition-placed equiv-top
 synth-partition: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v
