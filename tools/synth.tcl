@@ -1,6 +1,6 @@
-set options [dict create -macro_libs {} -blackbox {} -params {} -threads 8]
+set options [dict create -macro_libs {} -blackbox {} -params {} -threads 8 -clock_gating 0]
 foreach {key value} $argv {
-  if {$key ni {-top -out -rtl -sdc -libs -macro_libs -blackbox -params -threads}} {
+  if {$key ni {-top -out -rtl -sdc -libs -macro_libs -blackbox -params -threads -clock_gating}} {
     error "synth.tcl: unknown option $key"
   }
   dict set options $key $value
@@ -31,6 +31,16 @@ set_dont_use {
 # RVT serves only cells that the RTL instantiates by name.
 set_dont_use -quiet {*_ASAP7_75t_R}
 
+# CLOCK GATES
+# With -clock_gating 1, registers that share an enable get an integrated
+# clock gate in place of their enable multiplexers. The x5 RVT gate is the
+# one of least area per register, and the simulation models name it.
+set clock_gating [dict get $options -clock_gating]
+set clock_gate_cell ICGx5_ASAP7_75t_R
+if {$clock_gating} {
+  unset_dont_use $clock_gate_cell
+}
+
 # DESIGN
 set read_options [list -top $top -ignore_assertions]
 foreach module [dict get $options -blackbox] {
@@ -47,6 +57,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+if {$clock_gating} {
+  set_clock_gating -cells $clock_gate_cell
+}
+
 # CONSTRAINTS
 foreach sdc [dict get $options -sdc] {
   read_sdc -read_dir /opt/signoff $sdc
@@ -58,6 +72,10 @@ synthesize -stages $out/stages
 
 # RESULTS
 write_netlist $out/$top.v
+if {$clock_gating} {
+  file delete -force $out/hints
+  write_hints $out/hints
+}
 write_register_record $out/$top.registers.tsv
 report_results > $out/$top.results.rpt
 report_checks -path_count 20 -digits 1 > $out/$top.timing.rpt

@@ -52,8 +52,15 @@ define synthesize
 @tail -n 9 $(@D)/$(1).cell_report.txt
 endef
 
+# Release 1.1's partition has clock gates in place of enable multiplexers.
+# Their hints, beside the stages, let the equivalence check read each gate
+# as the enable that it replaced.
+PARTITION_CLOCK_GATING ?= $(if $(filter 1.1,$(RELEASE)),1,0)
+PARTITION_SYNTH_OPTIONS = $(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)') \
+  $(if $(filter 1,$(PARTITION_CLOCK_GATING)),-clock_gating 1)
+
 $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v: $(call stamp,tools/synth.tcl flow/cell_report.py $(PARTITION_RTL) $(SDC_DEPENDENCIES))
-	$(call synthesize,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),$(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)'))
+	$(call synthesize,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),$(strip $(PARTITION_SYNTH_OPTIONS)))
 
 $(BUILD_DIR)/staircase_decoder/synth/staircase_decoder.v: $(call stamp,tools/synth.tcl flow/cell_report.py $(TOP_RTL) $(SDC_DEPENDENCIES))
 	$(call synthesize,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition)
@@ -133,7 +140,8 @@ define reference
   || { tail -n 20 $@.log; rm -f $@; echo "reference: $(1) failed (see $@.log)"; exit 1; }
 endef
 
-# $(call equivalence,TOP,NETLIST,REFERENCE,HINTS,CLOCKS,EXTRA JOB LINE)
+# $(call equivalence,TOP,NETLIST,REFERENCE,HINTS,CLOCKS,EXTRA JOB LINE,HELD INPUTS)
+# Without HELD INPUTS only scan_en is held at 0.
 define equivalence
 @rm -rf $(@D) && mkdir -p $(@D)/in
 @echo "equivalence: $(2) against $(3)"
@@ -143,6 +151,7 @@ define equivalence
 sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call eq_quote,$(CHECK_LIBS) $(MACRO_LIBS))|" \
   -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CLOCKS@|$(call eq_quote,$(5))|" \
   -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@EXTRA@|$(6)|" \
+  -e "s|@CONSTANTS@|$(or $(7),scan_en: 0)|" \
   tools/eqcheck/job.yaml.in > $(@D)/job.yaml
 @cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep -E 'Verdict' eqcheck.out | sed 's/.*Verdict/Verdict/'; \
@@ -156,12 +165,26 @@ $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v: $(call stamp,$(PARTIT
 $(BUILD_DIR)/staircase_decoder/eq/staircase_decoder.ref.v: $(call stamp,$(TOP_RTL))
 	$(call reference,staircase_decoder,$(TOP_RTL),--blackbox decoder_partition)
 
+# With clock gates the job takes each library gate as an enable. Layout
+# joins the inferred gates' test enable to test_mode, which opens them for
+# capture in test mode where the RTL's enables still hold, so the placed
+# netlist is compared with test_mode held low, as in function.
+ifeq ($(PARTITION_CLOCK_GATING),1)
+PARTITION_EQ_HINTS = $(BUILD_DIR)/decoder_partition/synth/hints
+PARTITION_EQ_EXTRA = clock_gates: as_enables
+PARTITION_EQ_PLACED_HELD = scan_en: 0, test_mode: 0
+else
+PARTITION_EQ_HINTS = $(BUILD_DIR)/decoder_partition/synth/stages
+PARTITION_EQ_EXTRA =
+PARTITION_EQ_PLACED_HELD =
+endif
+
 $(BUILD_DIR)/decoder_partition/eq/synth/pass: $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in)
-	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(PARTITION_EQ_HINTS),clk,$(PARTITION_EQ_EXTRA))
 
 $(BUILD_DIR)/decoder_partition/eq/placed/pass: $(PARTITION_PLACED_NETLIST) $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in) \
   | $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v
-	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(BUILD_DIR)/decoder_partition/synth/stages,clk)
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(PARTITION_EQ_HINTS),clk,$(PARTITION_EQ_EXTRA),$(PARTITION_EQ_PLACED_HELD))
 
 # With two clocks the checker's pulse guard is off; the crossings are held
 # to their schemes by sign-off instead.
