@@ -59,6 +59,10 @@ set scan_out_port scan_out
 set scan_chains {clk 4}
 set scan_column_width 6.0
 set scan_no_chain_end {*.first_stage* {*_sync.stages\[0\]*}}
+# Clock gates whose test enable is joined to this port in the scan stage;
+# empty leaves them as synthesis wrote them.
+set clock_gate_test_port {}
+set clock_gate_masters {^ICGx}
 
 # CORNERS
 set corner_tags {slow SS typical TT fast FF}

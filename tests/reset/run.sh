@@ -57,7 +57,7 @@ run_level() {
       return 1
     fi
   done
-  printf '%s\n' "${sources[@]}" sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+  printf '%s\n' "${sources[@]}" sim/ICGx1_ASAP7_75t_R.v sim/ICGx5_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
     tests/reset/reset_tb.sv > "$dir/files.f"
 
   # SIMULATION

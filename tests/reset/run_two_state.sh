@@ -80,7 +80,7 @@ prepare_level() {
   else
     "$python" tests/reset/register_port_flops.py --out "$dir/register_port_flops.svh" || return 1
   fi
-  printf '%s\n' "${sources[@]}" sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+  printf '%s\n' "${sources[@]}" sim/ICGx1_ASAP7_75t_R.v sim/ICGx5_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
     tests/reset/two_state_reset_tb.sv > "$dir/files.f"
 }
 
