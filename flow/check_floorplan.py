@@ -499,6 +499,108 @@ def check_scan(report, settings, layout, masters):
     report.result("scan chains", faults, f"{expected_count} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
 
 
+def check_spares(report, settings, layout, masters):
+    share = float(settings.get("spare_share", "0"))
+    prefix = settings.get("spare_prefix", "spare") + "_"
+    components = layout["components"]
+    spares = {name: c for name, c in components.items() if name.startswith(prefix)}
+    if share == 0 and not spares:
+        report.result("spare cells", [], "none set")
+        return
+    net_of = {}
+    driver_of = {}
+    for net, terminals in layout["nets"].items():
+        for instance, pin in terminals:
+            net_of[(instance, pin)] = net
+            if instance != "PIN" and masters[components[instance]["master"]]["pins"].get(pin) == "OUTPUT":
+                driver_of[net] = instance
+
+    def port_behind(net):
+        """The input port that drives a net in true polarity, back through buffers and inverters."""
+        inverted = False
+        for _ in range(32):
+            if net is None:
+                return None
+            ports = [pin for instance, pin in layout["nets"].get(net, []) if instance == "PIN"]
+            if ports:
+                return None if inverted else ports[0]
+            driver = driver_of.get(net)
+            if driver is None or not re.match(r"(BUF|INV)", components[driver]["master"]):
+                return None
+            inverted ^= components[driver]["master"].startswith("INV")
+            net = net_of.get((driver, "A"))
+        return None
+
+    spare_masters = tcl_list(settings["spare_masters"])
+    tie = settings["spare_tie"]
+    clock = tcl_list(settings["clock_ports"])[0]
+    halo_x, halo_y = (float(value) for value in tcl_list(settings["macro_halo"]))
+    halos = []
+    for name, component in components.items():
+        if masters[component["master"]]["class"] == "BLOCK" and component["x"] is not None:
+            lx, ly, ux, uy = box_of(component, masters)
+            halos.append((name, (lx - halo_x, ly - halo_y, ux + halo_x, uy + halo_y)))
+
+    faults = []
+    clusters = defaultdict(list)
+    for name, component in spares.items():
+        match = re.match(re.escape(prefix) + r"(\d+)_", name)
+        if not match:
+            faults.append(f"{name}: no cluster number")
+            continue
+        clusters[int(match.group(1))].append(name)
+    if not clusters:
+        faults.append(f"spare share {share} set, but no cell named {prefix}*")
+    area = 0.0
+    listing = []
+    for number, names in sorted(clusters.items()):
+        held = sorted(components[name]["master"] for name in names)
+        if held != sorted(spare_masters + [tie]):
+            faults.append(f"cluster {number}: {', '.join(held)}")
+        ties = [name for name in names if components[name]["master"] == tie]
+        tie_net = net_of.get((ties[0], next(iter(masters[tie]["pins"])))) if ties else None
+        xs, ys = [], []
+        for name in names:
+            component = components[name]
+            master = masters[component["master"]]
+            width, height = master["size"]
+            if component["master"] != tie:
+                area += width * height
+            if component["x"] is None:
+                continue
+            box = box_of(component, masters)
+            xs.append((box[0] + box[2]) / 2)
+            ys.append((box[1] + box[3]) / 2)
+            for macro, halo in halos:
+                if box[0] < halo[2] and halo[0] < box[2] and box[1] < halo[3] and halo[1] < box[3]:
+                    faults.append(f"{name}: inside the halo of {macro}")
+            if component["master"] == tie:
+                continue
+            if "SI" in master["pins"]:
+                if port_behind(net_of.get((name, "CLK"))) != clock:
+                    faults.append(f"{name}: CLK is not on clock {clock}")
+                if port_behind(net_of.get((name, "SE"))) != settings["scan_enable"]:
+                    faults.append(f"{name}: SE is not on {settings['scan_enable']}")
+                if tie_net is None or net_of.get((name, "D")) != tie_net:
+                    faults.append(f"{name}: D is not tied")
+                continue
+            for pin, direction in master["pins"].items():
+                if direction == "OUTPUT" and (name, pin) in net_of:
+                    faults.append(f"{name}: output {pin} is connected")
+                elif direction == "INPUT" and (tie_net is None or net_of.get((name, pin)) != tie_net):
+                    faults.append(f"{name}: input {pin} is not tied")
+        if xs:
+            listing.append(f"{prefix}{number} at {sum(xs) / len(xs):.1f}, {sum(ys) / len(ys):.1f} um: {len(names)} cells")
+    core = core_of(layout)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = sum(len(names) for names in clusters.values()) - len(clusters)
+    report.result("spare cells", faults,
+                  f"{cells} in {len(clusters)} clusters with a tie each, {area:.1f} um2 or {100 * area / core_area:.2f}% "
+                  "of the core, apart from the utilization")
+    for line in listing:
+        print(f"     {line}")
+
+
 def check_routing(report, settings, design, layout):
     limits = tomllib.load(open(f"signoff/{design}.limits.toml", "rb")).get("routing", {})
     faults = []
@@ -575,6 +677,7 @@ def main():
         lambda: check_pins(report, settings, placed),
         lambda: check_placement(report, settings, placed, masters),
         lambda: check_scan(report, settings, placed, masters),
+        lambda: check_spares(report, settings, placed, masters),
         lambda: check_routing(report, settings, design, placed),
         lambda: check_layout_report(report, os.path.join(build, "place.checks.rpt")),
     ]

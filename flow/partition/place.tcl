@@ -48,6 +48,12 @@ foreach port [$block getBTerms] {
   }
 }
 puts "place: $port_registers port registers moved to their pins"
+
+# SPARE CELLS
+# Placed ahead of stitching, so that the spare flops join the chains.
+if {$spare_share > 0} {
+  source flow/common/spare_cells.tcl
+}
 detailed_placement -max_displacement $detail_max_displacement
 
 # CHAINS BY LOCATION

@@ -52,6 +52,18 @@ set place_density 0.62
 set port_register_skip {clk scan_en test_mode scan_in scan_out}
 set detail_max_displacement 40
 
+# SPARE CELLS
+# Clusters for later metal-only changes, as a share of the placed standard cells
+# (0: none). The kit has no two-input multiplexer, so an AO22 stands in for it.
+set spare_share 0
+set spare_masters {
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  AO22x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_prefix spare
+set spare_keepout 3.0
+
 # SCAN
 set scan_enable scan_en
 set scan_in_port scan_in
