@@ -401,9 +401,15 @@ handoff: eco-top $(foreach c,slow typical fast,$(ECO_TOP_FINAL)/$(TOP)_$(c).lib)
 # OWN CHECKS OF THE NETLISTS
 # Scan shift through every chain of the placed netlists, and a four-state
 # reset run of the top's RTL and synthesized netlist.
-.PHONY: scan-partition scan-top reset-check
+.PHONY: scan-partition scan-partition-final scan-top reset-check
 scan-partition: $(PART_DIR)/place.odb $(BUILD_DIR)/cell_models/asap7_slow.v
 	GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' bash tests/scan/run.sh partition
+
+# Release 1.1 orders its chains by clock leaf after the tree is built, so
+# the routed netlist's chains are shifted as well.
+scan-partition-final: $(PART_FINAL)/$(PARTITION).odb $(BUILD_DIR)/cell_models/asap7_slow.v
+	GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' SCAN_RUN=partition_final \
+	  PARTITION_NETLIST=$(PART_FINAL)/$(PARTITION).v bash tests/scan/run.sh partition
 
 scan-top: $(TOP_DIR)/place.odb $(BUILD_DIR)/cell_models/asap7_slow.v
 	GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' bash tests/scan/run.sh top
@@ -468,6 +474,14 @@ report-clocks: final-partition final-top
 check-targets:
 	$(PYTHON) flow/check_targets.py --partition-report $(BUILD_DIR)/signoff/$(PART_CONFIG)/report.json \
 	  --top-report $(BUILD_DIR)/signoff/$(TOP_CONFIG)/report.json --partition-final $(PART_FINAL)
+
+# HOLD BUFFERS
+# The hold repair's buffers in each routed netlist, and those of them that
+# sit between a flop's output and scan inputs alone.
+.PHONY: hold-buffers
+hold-buffers: final-partition final-top
+	$(PYTHON) flow/hold_buffers.py $(PART_FINAL)/$(PARTITION).v
+	$(PYTHON) flow/hold_buffers.py $(TOP_FINAL)/$(TOP).v
 
 # SLVT SHARE OF THE ROUTED NETLISTS
 .PHONY: slvt-share
@@ -545,6 +559,8 @@ OWN_CHECKS := check-partition-floorplan check-top-floorplan scan-partition scan-
   report-clocks slvt-share check-targets reset-check-two-state
 ifeq ($(RELEASE),1.0.1)
 OWN_CHECKS += flat-timing-eco check-eco-budget
+else
+OWN_CHECKS += scan-partition-final hold-buffers
 endif
 own-checks: $(OWN_CHECKS)
 

@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer {*}$cts_options
 
+# SCAN CHAINS BY CLOCK LEAF
+if {$scan_reorder} {
+  source flow/common/scan_reorder.tcl
+}
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM gets a tree buffer of its own beside its clock pin, driven from
 # the net that feeds the nearest leaf buffer, so it is clocked with the

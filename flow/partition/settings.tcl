@@ -88,6 +88,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 set cts_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_sink_slew 80
+# Scan chains reordered by clock leaf once the tree stands (0: off).
+set scan_reorder 0
 set setup_margin 15
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

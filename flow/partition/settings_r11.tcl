@@ -7,3 +7,6 @@ set spare_share 0.01
 # SCAN
 # Synthesis ties the test enable of the clock gates that it infers.
 set clock_gate_test_port test_mode
+
+# CLOCK TREE
+set scan_reorder 1

@@ -21,7 +21,7 @@ fi
 
 run_level() {
   local level=$1
-  local dir="$build/scan/$level"
+  local dir="$build/scan/${SCAN_RUN:-$level}"
   local top
   local netlists
   local defines=()
@@ -66,7 +66,7 @@ run_level() {
   [ -s "$dir/trace.log" ] && sed "s/^/  /" "$dir/trace.log"
 
   # SIMULATION
-  printf '%s\n' sim/ICGx1_ASAP7_75t_R.v sim/ICGx5_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+  printf '%s\n' sim/ICGx1_ASAP7_75t_R.v sim/ICGx5_ASAP7_75t_R.v sim/ICG_sizes.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
     tests/scan/tap_cell.v "${netlists[@]}" tests/scan/scan_shift_tb.sv > "$dir/files.f"
   local status
   timeout "$run_limit" $GATE_SIM -f "$dir/files.f" -f "$dir/chains.f" "${defines[@]}" \
