@@ -51,7 +51,7 @@ module correction_unit (
   localparam logic [1:0] KIND_UPDATE = 2'd0;
   localparam logic [1:0] KIND_WRITE_BACK = 2'd1;
   localparam logic [1:0] KIND_MARKER = 2'd2;
-  localparam int SYNDROME_DEPTH = 8;
+  localparam int SYNDROME_DEPTH = 4;
   localparam int OWN_DEPTH = 4;
 
   // block + 1 mod 40
@@ -176,9 +176,12 @@ module correction_unit (
   assign cw_done = busy_q & entry_last;
 
   // SYNDROMES OF THE PASS READS
-  logic [2:0]  syndrome_write;
-  logic [2:0]  syndrome_read;
-  logic [3:0]  syndrome_count;
+  // Four entries are enough: a read's syndromes arrive two cycles after it
+  // and leave 26 cycles after it, and reads are at least eight cycles apart,
+  // so at most three are held when another arrives (checked below).
+  logic [1:0]  syndrome_write;
+  logic [1:0]  syndrome_read;
+  logic [2:0]  syndrome_count;
   logic        syndrome_pop;
   logic [SYNDROME_DEPTH-1:0][63:0] syndrome_entry;
 
@@ -190,9 +193,9 @@ module correction_unit (
       syndrome_read <= '0;
       syndrome_count <= '0;
     end else begin
-      syndrome_write <= syndrome_write + 3'(syn_valid);
-      syndrome_read <= syndrome_read + 3'(syndrome_pop);
-      syndrome_count <= syndrome_count + 4'(syn_valid) - 4'(syndrome_pop);
+      syndrome_write <= syndrome_write + 2'(syn_valid);
+      syndrome_read <= syndrome_read + 2'(syndrome_pop);
+      syndrome_count <= syndrome_count + 3'(syn_valid) - 3'(syndrome_pop);
     end
   end
 
@@ -202,7 +205,7 @@ module correction_unit (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (syn_valid & (syndrome_write == 3'(slot))),
+      .enable    (syn_valid & (syndrome_write == 2'(slot))),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -297,10 +300,11 @@ module correction_unit (
         else $error("token arrived while the previous one was still being sent");
       assert (!(tx_valid && tx_free == 6'd0))
         else $error("transmit queue full");
-      assert (!(syndrome_pop && syndrome_count == 4'd0))
+      assert (!(syndrome_pop && syndrome_count == 3'd0))
         else $error("codeword decided without its syndromes");
-      assert (!(syn_valid && syndrome_count == 4'(SYNDROME_DEPTH)))
-        else $error("syndrome queue overflow");
+      assert (!(syn_valid && syndrome_count > 3'd3))
+        else $error("syndrome queue holds %0d entries as another arrives, above the pipeline's bound of three",
+                    syndrome_count);
       assert (!(own_push && own_count == 3'(OWN_DEPTH) && !own_grant))
         else $error("own update queue overflow");
       assert (!in_valid || in_token.final_pass == (in_token.pass == 2'd3))
