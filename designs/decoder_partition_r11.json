@@ -6,7 +6,7 @@
     "rtl/sram_256x64.sv",
     "rtl/regfile_128x64.sv",
     "rtl/row_store.sv",
-    "rtl/syndrome_engine.sv",
+    "rtl/r11/syndrome_engine.sv",
     "rtl/r11/syndrome_memory.sv",
     "rtl/pass_control.sv",
     "rtl/key_equation_solver.sv",
