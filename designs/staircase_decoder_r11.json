@@ -3,9 +3,9 @@
   "files": [
     "rtl/r11/gf256_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/regfile_128x64.sv",
-    "rtl/row_store.sv",
+    "rtl/r11/sram_256x64.sv",
+    "rtl/r11/regfile_128x64.sv",
+    "rtl/r11/row_store.sv",
     "rtl/r11/syndrome_engine.sv",
     "rtl/r11/syndrome_memory.sv",
     "rtl/pass_control.sv",
@@ -14,7 +14,7 @@
     "rtl/r11/correction_unit.sv",
     "rtl/message_tx.sv",
     "rtl/message_rx.sv",
-    "rtl/decoder_partition.sv",
+    "rtl/r11/decoder_partition.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/ingest_distributor.sv",

@@ -76,6 +76,7 @@ foreach clock [all_clocks] {
   set rise [lindex [$clock waveform] 0]
   set arrivals {}
   set macro_arrivals {}
+  set macro_figures [dict create]
   foreach pin [concat $sinks $macro_pins] {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     set at [string first $head $text]
@@ -86,6 +87,7 @@ foreach clock [all_clocks] {
     set arrival [expr {($early + $late) / 2.0 - $rise}]
     if {$pin in $macro_pins} {
       lappend macro_arrivals $arrival
+      dict set macro_figures [get_full_name $pin] $arrival
     } else {
       lappend arrivals $arrival
     }
@@ -99,6 +101,9 @@ foreach clock [all_clocks] {
     if {![string is double -strict $slew]} {
       lappend failures "$name: no slew at [get_full_name $pin]"
       continue
+    }
+    if {[dict exists $macro_figures [get_full_name $pin]]} {
+      dict lappend macro_figures [get_full_name $pin] $slew
     }
     if {$worst_slew eq "" || $slew > $worst_slew} {
       set worst_slew $slew
@@ -119,6 +124,13 @@ foreach clock [all_clocks] {
   if {[llength $macro_arrivals] > 0} {
     puts [format "clocks %s %s %s: %d macro clock pins, arrival min/max %.1f/%.1f ps" $level $corner $name \
       [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+  }
+  dict for {pin figures} $macro_figures {
+    if {[llength $figures] != 2} {
+      continue
+    }
+    lassign $figures arrival slew
+    puts [format "clocks %s %s %s: macro clock pin %s arrival %.1f ps slew %.1f ps" $level $corner $name $pin $arrival $slew]
   }
   incr measured
 }

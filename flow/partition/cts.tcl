@@ -46,6 +46,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATED SRAM CLOCKS OFF THE TREE
+# A gated SRAM clock pin sits alone behind its own gate, and the tree builder
+# leaves a net of one sink unbuffered. Each such gate is taken off the port
+# net here and fed from the register tree once it is built.
+set macro_gates [dict create]
+if {$macro_clock_gates} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set gate NULL
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "NULL" || [[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+      }
+      dict lappend macro_gates [$gate getName] $iterm
+    }
+  }
+  if {[dict size $macro_gates] == 0} {
+    error "no gated SRAM clock pin found"
+  }
+  dict for {name pins} $macro_gates {
+    set gate_clock [[$block findInst $name] findITerm CLK]
+    if {[$gate_clock getNet] eq "NULL" || [llength [[$gate_clock getNet] getBTerms]] == 0} {
+      error "clock gate $name of an SRAM is not on the clock port's net"
+    }
+    $gate_clock disconnect
+  }
+}
+
 # TREE
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer {*}$cts_options
 
@@ -100,15 +138,7 @@ if {[llength $leaves] == 0} {
   error "no ungated leaf of the clock tree found"
 }
 
-set pins_by_macro [dict create]
-foreach iterm $macro_clock_pins {
-  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
-}
-set buffer_master [[ord::get_db] findMaster $cts_buffer]
-set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
-set index 0
-dict for {name pins} $pins_by_macro {
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+proc nearest_leaf {leaves pin_x pin_y} {
   set best {}
   set best_distance 0
   foreach leaf $leaves {
@@ -119,7 +149,19 @@ dict for {name pins} $pins_by_macro {
       set best_distance $distance
     }
   }
-  lassign $best x y feed
+  return [list [lindex $best 2] $best_distance]
+}
+
+set pins_by_macro [dict create]
+foreach iterm $macro_clock_pins {
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+set index 0
+dict for {name pins} $pins_by_macro {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] feed best_distance
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
@@ -139,7 +181,58 @@ dict for {name pins} $pins_by_macro {
   puts [format "clock: %s fed from %s, %.1f um away" $name [$feed getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
+
+# GATED SRAM CLOCKS ON THE REGISTER TREE
+# Each gate takes the place of a leaf buffer: it is fed from the net above
+# the nearest ungated leaf and drives its pins through a tree buffer beside
+# the macro. The gate stands next to that buffer, away from the macro.
+set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+set index 0
+dict for {name pins} $macro_gates {
+  set gate [$block findInst $name]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] feed best_distance
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $feed
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_gate_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_gate_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [[[lindex $pins 0] getInst] getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - $halo_x - [$buffer_master getWidth]}]
+    set gate_x [expr {$buffer_x - [$gate_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo_x}]
+    set gate_x [expr {$buffer_x + [$buffer_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "clock: %s behind %s fed from %s, %.1f um away" [[[lindex $pins 0] getInst] getName] $name \
+    [$feed getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
 global_connect
+
+# TEST PORTS AFTER THE TREE
+# A net that case analysis holds constant is estimated without its wire and
+# so is never repaired, and the tree builder has moved the clock gates on
+# test_mode. The named ports are freed for this one repair of slew and load.
+# The constraints are read again below.
+if {[llength $cts_repair_ports] > 0} {
+  unset_case_analysis [get_ports $cts_repair_ports]
+  estimate_parasitics -placement
+  repair_design
+}
 
 # CONSTRAINTS AGAINST THE BUILT TREE
 set ::clock_tree_built 1

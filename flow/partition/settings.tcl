@@ -93,6 +93,11 @@ set scan_reorder 0
 set setup_margin 15
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# SRAM clock pins behind clock gates of their own, fed from the register tree
+set macro_clock_gates 0
+set macro_gate_cell ICGx4DC_ASAP7_75t_L
+# Test ports freed from case analysis for one repair after the tree
+set cts_repair_ports {}
 
 # GLOBAL ROUTE
 set pin_edge_layer M5

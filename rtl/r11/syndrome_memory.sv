@@ -4,6 +4,7 @@ module syndrome_memory
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        flush,
   input  logic [2:0]  part_id,
   input  logic [9:0]  grid_cycle,
@@ -200,6 +201,7 @@ module syndrome_memory
 
   regfile_128x64 u_memory (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (stage_a_valid),
     .read_address  (stage_a_address),
     .read_data     (memory_read_data),

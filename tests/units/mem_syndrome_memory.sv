@@ -12,6 +12,7 @@ module mem_syndrome_memory_tb;
   // DEVICE
 
   logic        rst;
+  logic        test_mode = 1'b0;   // release 1.1's memory gates its macro clocks
   logic        flush;
   logic [2:0]  part_id;
   logic [9:0]  grid_cycle;

@@ -11,6 +11,7 @@ module mem_table_forms_tb;
   // DEVICE
 
   logic        rst = 1'b1;
+  logic        test_mode = 1'b0;   // release 1.1's memory gates its macro clocks
   logic        flush = 1'b0;
   logic [2:0]  part_id = 3'd0;
   logic [9:0]  grid_cycle = 10'd3;

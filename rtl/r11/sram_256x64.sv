@@ -1,0 +1,32 @@
+// Single-port 256x64 row-store bank, clocked only while enabled.
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // The macro holds its read data while its clock is stopped, so gating the
+  // clock by the chip enable leaves every cycle as it was.
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
