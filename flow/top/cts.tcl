@@ -34,6 +34,11 @@ detailed_placement -max_displacement $detail_max_displacement
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -apply_ndr $cts_ndr {*}$cts_options
 global_connect
 
+# SCAN CHAINS BY CLOCK LEAF
+if {$scan_reorder} {
+  source flow/common/scan_reorder.tcl
+}
+
 # CONSTRAINTS AGAINST THE BUILT TREE
 set ::clock_tree_built 1
 read_constraints $driver_sdc $mode_sdc

@@ -76,6 +76,8 @@ set scan_out_port scan_out
 set scan_chains {clk 6 mgmt_clk 1}
 set scan_column_width 6.0
 set scan_no_chain_end {*.first_stage* {*_sync.stages\[0\]*}}
+# Scan chains reordered by clock leaf once the tree stands (0: off).
+set scan_reorder 0
 
 # CORNERS
 set corner_tags {slow SS typical TT fast FF}
