@@ -499,6 +499,11 @@ LAYOUT_BUILD_DIR ?= $(BUILD_DIR)
 UNIT_LEFS = $(addprefix $(ASAP7_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 UNIT_FIGURES = $(PYTHON) flow/area_by_unit.py --liberty $(CHECK_LIBS) $(MACRO_LIBS) --lef $(UNIT_LEFS)
 
+# The flat netlist's cells by unit alone, for a step that has no layout.
+.PHONY: area-by-unit-synth
+area-by-unit-synth: synth-partition
+	$(UNIT_FIGURES) --top $(PARTITION) --flat $(PART_DIR)/synth/$(PARTITION).v --out $(UNIT_BUILD_DIR)/$(PARTITION)/synth
+
 .PHONY: area-by-unit
 area-by-unit: synth-units synth-partition synth-top
 	$(UNIT_FIGURES) --top $(PARTITION) --flat $(PART_DIR)/synth/$(PARTITION).v \

@@ -14,7 +14,7 @@ proc net_driver {net} {
 # scan output port reached, its kind, itself and the pin on the net that
 # leads to it.
 proc scan_loads {net} {
-  global scan_out_port
+  global scan_in_port scan_out_port
   set found {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match "${scan_out_port}\\\[*" [$bterm getName]]} {
@@ -29,6 +29,8 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list flop $iterm $iterm]
+    } elseif {[[$inst getMaster] isBlock] && [string match "${scan_in_port}\\\[*" $pin]} {
+      lappend found [list block $iterm $iterm]
     } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
@@ -156,6 +158,15 @@ while {[set port_in [$block findBTerm "${scan_in_port}\[$chain_index\]"]] ne "NU
       error "scan reorder: chain $chain_index reaches [llength $loads] scan loads after [llength $flops] flops"
     }
     lassign [lindex $loads 0] kind load first_pin
+    # A hardened block's chains lead the top's chain and stay as they are.
+    if {$kind eq "block"} {
+      if {[llength $flops] > 0} {
+        error "scan reorder: chain $chain_index enters [[$load getInst] getName] after its flops"
+      }
+      set inner [regsub {.*\[([0-9]+)\]$} [[$load getMTerm] getName] {\1}]
+      set net [[[$load getInst] findITerm "${scan_out_port}\[$inner\]"] getNet]
+      continue
+    }
     if {$kind eq "port"} {
       if {[$load getName] ne [$port_out getName]} {
         error "scan reorder: chain $chain_index ends at [$load getName]"
