@@ -89,12 +89,14 @@ define synthesize_units
 endef
 
 UNIT_SYNTH_DEPENDENCIES = $(call stamp,tools/synth.tcl tools/synth_units.tcl $(SDC_DEPENDENCIES))
+# The units are built with the partition's clock gates, as the release is.
+PARTITION_UNIT_GATING = $(if $(filter 1,$(PARTITION_CLOCK_GATING)),-clock_gating 1)
 
 $(UNIT_BUILD_DIR)/decoder_partition/kept/decoder_partition.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(PARTITION_RTL))
-	$(call synthesize_units,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),-keep '$(PARTITION_UNITS)')
+	$(call synthesize_units,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),-keep '$(PARTITION_UNITS)' $(PARTITION_UNIT_GATING))
 
 $(UNIT_BUILD_DIR)/decoder_partition/grouped/decoder_partition.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(PARTITION_RTL))
-	$(call synthesize_units,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),-across 1)
+	$(call synthesize_units,decoder_partition,$(PARTITION_RTL),$(SYNTH_SDC_PARTITION),-across 1 $(PARTITION_UNIT_GATING))
 
 $(UNIT_BUILD_DIR)/staircase_decoder/kept/staircase_decoder.v: $(UNIT_SYNTH_DEPENDENCIES) $(call stamp,$(TOP_RTL))
 	$(call synthesize_units,staircase_decoder,$(TOP_RTL),$(SYNTH_SDC_TOP),-blackbox decoder_partition -keep '$(TOP_UNITS)')
