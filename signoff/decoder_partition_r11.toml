@@ -50,3 +50,15 @@ load_ff = 4
 what = "unread_input"
 names = ["msg_rx_data[0]", "msg_rx_data[1]", "msg_rx_data[4]", "msg_rx_data[5]", "msg_rx_data[6]"]
 reason = "the destination field and the two spare bits of an incoming message are for the crossbar; the destination has no use for them"
+
+# FAULTS OF THE BENCH
+# The partition's faults of release 1.0.1. The bench reads the RTL that the
+# design lists, so a planted patch needs no rebuild. The correction unit's
+# patch is made again for its release 1.1 copy.
+[[fault]]
+patch = "tests/faults/past_cutoff_partition_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_cutoff_marker_on_rejection.patch"
+fails = "bench"

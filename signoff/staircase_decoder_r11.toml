@@ -94,3 +94,28 @@ load_ff = 4
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are word aligned and the interface ignores the two low bits"
+
+# FAULTS OF THE BENCH
+# The top's faults of release 1.0.1, the frozen top's included. The bench
+# reads the RTL that the design lists, so a planted patch needs no rebuild.
+# Patches of the units that release 1.1 changes are made again for their
+# copies in rtl/r11.
+[[fault]]
+patch = "tests/faults/credit_reset_5_to_4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/started_inverted_part5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_partition_3_drop_in_flush.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_partition_0_stall_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_partition_1_drop_held.patch"
+fails = "bench"
