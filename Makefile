@@ -305,14 +305,17 @@ picture-top: $(TOP_DIR)/place.odb
 # Macros outlined and named at both levels, and the partition's placement
 # density, written to doc/images/.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
+PICTURE_DIR := $(if $(filter 1.1,$(RELEASE)),doc/images/r11,doc/images)
 .PHONY: pictures picture-partition-final picture-top-final
 pictures: picture-partition-final picture-top-final
 
 picture-partition-final: $(PART_FINAL)/$(PARTITION).def
-	LEVEL=partition BUILD_DIR='$(BUILD_DIR)' $(PICTURE) flow/picture_final.tcl
+	@mkdir -p $(PICTURE_DIR)
+	LEVEL=partition BUILD_DIR='$(BUILD_DIR)' PICTURE_DIR=$(PICTURE_DIR) $(PICTURE) flow/picture_final.tcl
 
 picture-top-final: $(TOP_FINAL)/$(TOP).def $(PART_FINAL)/$(PARTITION).lef
-	LEVEL=top BUILD_DIR='$(BUILD_DIR)' $(PICTURE) flow/picture_final.tcl
+	@mkdir -p $(PICTURE_DIR)
+	LEVEL=top BUILD_DIR='$(BUILD_DIR)' PICTURE_DIR=$(PICTURE_DIR) $(PICTURE) flow/picture_final.tcl
 
 # LATE CHANGE
 # The frozen RTL stays in rtl/. The ECO's patches apply to a copy, which
@@ -394,9 +397,21 @@ $(ECO_TOP_FINAL)/$(TOP)_%.lib: $(ECO_TOP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(PARTIT
 $(ECO_TOP_FINAL)/$(TOP).lef: $(ECO_TOP_FINAL)/$(TOP)_slow.lib
 
 .PHONY: handoff
+ifeq ($(RELEASE),1.0.1)
 handoff: eco-top $(foreach c,slow typical fast,$(ECO_TOP_FINAL)/$(TOP)_$(c).lib) $(ECO_TOP_FINAL)/$(TOP).lef flat-timing-eco
 	$(PYTHON) flow/handoff.py --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
 	cp $(BUILD_DIR)/handoff.rst runs/handoff.rst
+else
+# Release 1.1: both levels with the top's own views, one corner a session.
+$(TOP_FINAL)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(PART_FINAL)/$(PARTITION)_%.lib $(call stamp,flow/top/views.tcl)
+	VIEW_CORNER=$* PARTITION_VIEWS=$(PART_FINAL) VIEW_DIR=$(@D) $(PNR) flow/top/views.tcl
+
+$(TOP_FINAL)/$(TOP).lef: $(TOP_FINAL)/$(TOP)_slow.lib
+
+handoff: final-top $(foreach c,slow typical fast,$(TOP_FINAL)/$(TOP)_$(c).lib) $(TOP_FINAL)/$(TOP).lef flat-timing
+	$(PYTHON) flow/handoff.py --release 1.1 --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
+	cp $(BUILD_DIR)/handoff.rst runs/handoff-1.1.rst
+endif
 
 # OWN CHECKS OF THE NETLISTS
 # Scan shift through every chain of the placed netlists, and a four-state

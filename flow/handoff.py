@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Collects the ECO'd design's hand-off views and writes their manifest."""
+"""Collects a release's hand-off views and writes their manifest."""
 
 import argparse
 import hashlib
@@ -12,6 +12,40 @@ PARTITION = "decoder_partition"
 TOP = "staircase_decoder"
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
+
+
+def views_r11(build):
+    """Release 1.1: both levels laid out from its own synthesis."""
+    partition_final = os.path.join(build, PARTITION, "final")
+    top_final = os.path.join(build, TOP, "final")
+    files = []
+
+    # PARTITION
+    for name in (f"{PARTITION}.gds", f"{PARTITION}.lef", f"{PARTITION}.v", f"{PARTITION}.def", f"{PARTITION}.odb"):
+        files.append((f"partition/{name}", os.path.join(partition_final, name)))
+    for corner in CORNERS:
+        files.append((f"partition/{PARTITION}_{corner}.lib", os.path.join(partition_final, f"{PARTITION}_{corner}.lib")))
+        files.append((f"partition/{PARTITION}_{corner}.spef", os.path.join(partition_final, f"{PARTITION}_{corner}.spef")))
+    files.append(("partition/drivers.sdc", "constraints/drivers.sdc"))
+    for mode in MODES:
+        files.append((f"partition/{PARTITION}.{mode}.sdc", f"constraints/{PARTITION}.{mode}.sdc"))
+    files.append((f"partition/{PARTITION}.budgets.toml", f"signoff/{PARTITION}_r11.toml"))
+
+    # TOP
+    for name in (f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.def"):
+        files.append((f"top/{name}", os.path.join(top_final, name)))
+    for corner in CORNERS:
+        files.append((f"top/{TOP}_{corner}.lib", os.path.join(top_final, f"{TOP}_{corner}.lib")))
+        files.append((f"top/{TOP}_{corner}.spef", os.path.join(top_final, f"{TOP}_{corner}.spef")))
+    for mode in MODES:
+        files.append((f"top/{TOP}.{mode}.sdc", f"constraints/{TOP}.{mode}.sdc"))
+
+    # FLAT TIMING
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            for report in ("setup", "hold"):
+                files.append((f"flat/{mode}.{corner}.{report}.rpt", os.path.join(build, "flat", f"{mode}.{corner}", f"{report}.rpt")))
+    return files
 
 
 def views(build):
@@ -68,11 +102,12 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--release", choices=("1.0.1", "1.1"), default="1.0.1")
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--manifest", required=True, help="manifest to write, as a run record")
     args = parser.parse_args()
 
-    files = views(args.build)
+    files = views_r11(args.build) if args.release == "1.1" else views(args.build)
     missing = [source for _, source in files if not os.path.isfile(source)]
     if missing:
         for source in missing:
@@ -91,9 +126,10 @@ def main():
     # Run records, which sign-off runs rewrite, are no input of the views.
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                            capture_output=True, text=True).stdout.strip()
+    title = "handoff-1.1: views of release 1.1" if args.release == "1.1" else "handoff: views of the ECO'd design"
     lines = [
-        "handoff: views of the ECO'd design",
-        "==================================",
+        title,
+        "=" * len(title),
         "",
         f"Written by ``make handoff`` (flow/handoff.py) at commit ``{commit}``"
         + (" with uncommitted changes outside runs/" if dirty else "") + f", {len(rows)} files.",
