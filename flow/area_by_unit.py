@@ -13,9 +13,11 @@ REGISTER = re.compile(r"^(DFF|SDF)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 FILL_AND_TAP = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|clone_clk)")
+SPARE_NAME = re.compile(r"^spare_")
 OWN = "own logic"
 CLOCK_TREE = "clock tree"
 FILL = "fill and tap"
+SPARES = "spare cells"
 
 
 class InputError(Exception):
@@ -491,7 +493,7 @@ def order(units, *figure_sets):
     present = set(units)
     for figures in figure_sets:
         present |= set(figures.cells) | set(figures.macros) | set(figures.power)
-    tail = [name for name in (OWN, CLOCK_TREE, FILL) if name in present]
+    tail = [name for name in (OWN, CLOCK_TREE, SPARES, FILL) if name in present]
     return [unit for unit in units if unit in present] + tail
 
 
@@ -629,6 +631,8 @@ def main():
                     categories[name] = FILL
                 elif CLOCK_TREE_NAME.match(name):
                     categories[name] = CLOCK_TREE
+                elif SPARE_NAME.match(name):
+                    categories[name] = SPARES
             power = None
             stated = collections.Counter()
             if args.instances:
