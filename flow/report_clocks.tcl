@@ -132,6 +132,45 @@ foreach clock [all_clocks] {
     lassign $figures arrival slew
     puts [format "clocks %s %s %s: macro clock pin %s arrival %.1f ps slew %.1f ps" $level $corner $name $pin $arrival $slew]
   }
+
+  # GATED MACRO CLOCKS
+  # A gated SRAM clock is traced back to its gate through the tree buffer
+  # beside the macro. The gate's enable must meet setup, and the macro's
+  # inputs hold, with the gate's delay in the macro's clock.
+  foreach pin $macro_pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set enable ""
+    for {set depth 0} {$depth < 4 && [llength $driver] == 1} {incr depth} {
+      set cell [get_cells -of_objects $driver]
+      set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == ENA"]
+      if {[llength $enable] == 1} {
+        break
+      }
+      set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+    if {[llength $enable] != 1} {
+      continue
+    }
+    set macro [get_cells -of_objects $pin]
+    set hold ""
+    foreach data [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[sta::is_clock $data]} {
+        continue
+      }
+      set slack [get_property $data slack_min]
+      if {$slack ne "" && $slack < 1e6 && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    set setup [get_property $enable slack_max]
+    if {$setup eq "" || $hold eq ""} {
+      lappend failures "$name: no slack at [get_full_name $enable] or the inputs of [get_full_name $macro]"
+      continue
+    }
+    puts [format "clocks %s %s %s: gated macro clock %s, setup at %s %.1f ps, hold at the macro inputs %.1f ps" \
+      $level $corner $name [get_full_name $pin] [get_full_name $enable] $setup $hold]
+  }
   incr measured
 }
 
