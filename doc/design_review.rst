@@ -246,3 +246,69 @@ model with ``reject_final_four`` on.
      - None in the ECO (it would need new registers through Chien); stated
        in the ECO notes as a residual of the decoding rule.
      - the review's case, worked through the model; no bench case
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (*Release 1.1: the recovered partition*) was
+reviewed for failures across ordinary operation, mode changes and budgets.
+The power arithmetic, the outlines at 54% and the SRAMs' read data under a
+gated clock held. The plan was corrected for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The cell target rested on a shorter transmit queue. Its read rule
+       stalls a read once the free count falls below four per codeword in
+       flight plus five, so a 24-entry queue stalls with 8 messages waiting
+       where 32 entries stall with 16, and a credit shortage adds stalls,
+       late passes and skips.
+     - major
+     - The transmit queue keeps 32 entries. The correction unit's syndrome
+       queue goes from 8 entries to 4, since the pipeline holds at most
+       three.
+     - the queue's occupancy assertion in every bench run (seen to fire on
+       a copy with one extra push); the bench's counters and
+       ``make compare-1.0.1`` equal to release 1.0.1 (run ``recovery-1``)
+   * - B2
+     - Each gated SRAM clock pin sits alone behind an x1 gate, which the
+       tree builder leaves unbuffered and which the clock-tree step did not
+       find: about 0.33 ns of slew at SS and 0.17 ns late against the
+       registers that drive the macro.
+     - major
+     - The clock-tree step traces every macro clock pin to its gate, feeds
+       the gate one level above the register leaves and drives the pin
+       through a tree buffer beside the macro; the gate is an ICGx4DC.
+     - macro clock pins with slew and arrival in ``make report-clocks``;
+       setup at the gates' enables and hold at the macro inputs at FF read
+       in the sign-off run; hold buffers counted before and after (run
+       ``signoff-release-6``)
+   * - B3
+     - Spare flops with a tied clock stop the scan stitching if placed
+       before it, and fail the placement check's rule that every scan flop
+       is on a chain if placed after.
+     - major
+     - Each spare flop is clocked from the clock net, with its scan enable
+       on the buffered ``scan_en`` and only D tied, and the set is placed
+       before stitching.
+     - ``make scan-partition`` and ``make scan-partition-final`` through
+       every chain with the 39 spare flops in; the placement check's chain
+       count and spare list (run ``signoff-release-6``)
+   * - B4
+     - The table changes could not be proven against release 1.0.1's RTL
+       once clock gates replace enable multiplexers in the same units, and
+       that RTL held the late change only as a patch.
+     - minor
+     - The table forms landed first, on release 1.0.1's RTL with the late
+       change applied, and were proven before any gate went in; the gates
+       are proven with gates read as enables.
+     - ``make equiv-against-1.0.1`` at step 1; ``equiv-partition`` and
+       ``equiv-partition-placed`` with gates as enables at step 4 (run
+       ``recovery-1``)

@@ -109,7 +109,9 @@ chain, and chains are kept apart per clock domain. Clock gates are ``ICGx1``
 cells behind the ``clock_gate`` wrapper, with their test enable on
 ``test_mode``. They gate the storage of the column accumulator banks, the
 queues and the crossbar queues, which are written far less often than every
-cycle.
+cycle. Release 1.1 adds gates that synthesis infers in place of enable
+multiplexers, and gates on the SRAM clocks, all with their test enable on
+``test_mode`` (*Release 1.1: the recovered partition*).
 
 The only crossings are the register port's request and acknowledge, each with
 a two-flop synchronizer (``sync_2ff``), and the two reset synchronizers.
