@@ -127,6 +127,9 @@ synth-eco: $(ECO_BUILD_DIR)/decoder_partition/synth/decoder_partition.v
 # stitching rewires them, and only exit 0 passes.
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 3600
+# Scan ports of the design under check
+EQ_SCAN_OUTPUTS ?= scan_out
+EQ_SCAN_HELD ?= scan_en: 0
 PARTITION_PLACED_NETLIST ?= $(BUILD_DIR)/decoder_partition/place.v
 empty :=
 comma := ,
@@ -138,22 +141,22 @@ define reference
 @rm -f $@ $@.run.json
 @echo "reference: $(1) into $@"
 @$(GATESYN) --run-record $@.run.json ref --top $(1) $(addprefix --lib ,$(CHECK_LIBS) $(MACRO_LIBS)) \
-  --ignore-assertions --remove-port scan_out $(3) -o $@ --findings $@.findings $(2) > $@.log 2>&1 \
+  --ignore-assertions $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) $(3) -o $@ --findings $@.findings $(2) > $@.log 2>&1 \
   || { tail -n 20 $@.log; rm -f $@; echo "reference: $(1) failed (see $@.log)"; exit 1; }
 endef
 
 # $(call equivalence,TOP,NETLIST,REFERENCE,HINTS,CLOCKS,EXTRA JOB LINE,HELD INPUTS)
-# Without HELD INPUTS only scan_en is held at 0.
+# Without HELD INPUTS only scan_en is held at 0 (EQ_SCAN_HELD).
 define equivalence
 @rm -rf $(@D) && mkdir -p $(@D)/in
 @echo "equivalence: $(2) against $(3)"
 @cp $(3) $(@D)/in/ref.v && cp $(3).boxes $(@D)/in/ref.v.boxes && cp -r $(4) $(@D)/in/hints
-@$(PYTHON) flow/demote_ports.py $(2) $(@D)/in/net.v --port scan_out
+@$(if $(EQ_SCAN_OUTPUTS),$(PYTHON) flow/demote_ports.py $(2) $(@D)/in/net.v $(addprefix --port ,$(EQ_SCAN_OUTPUTS)),cp $(2) $(@D)/in/net.v)
 @golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3).findings && echo dont_care || echo free); \
 sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call eq_quote,$(CHECK_LIBS) $(MACRO_LIBS))|" \
   -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CLOCKS@|$(call eq_quote,$(5))|" \
   -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@EXTRA@|$(6)|" \
-  -e "s|@CONSTANTS@|$(or $(7),scan_en: 0)|" \
+  -e "s|@CONSTANTS@|$(or $(7),$(EQ_SCAN_HELD))|" \
   tools/eqcheck/job.yaml.in > $(@D)/job.yaml
 @cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep -E 'Verdict' eqcheck.out | sed 's/.*Verdict/Verdict/'; \
@@ -204,6 +207,66 @@ $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass: $(BUILD_DIR)/decoder_partiti
 
 .PHONY: equiv-against-1.0.1
 equiv-against-1.0.1: $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass
+endif
+
+# EQUIVALENCE BY UNIT AGAINST RELEASE 1.0.1
+# Each unit that release 1.1 changes is synthesized alone, with the release's
+# script and clock gates, and proven against the same unit of release 1.0.1
+# with the late change (the patched copy). A unit alone has no scan ports.
+# test_mode is held at 0 wherever the unit has it, because test mode opens
+# the gates, and the gates differ between the releases by design.
+ifeq ($(RELEASE),1.1)
+UNIT_EQ_DIR ?= $(BUILD_DIR)/units_1.0.1
+UNIT_EQ_SDC ?= constraints/units/partition_unit.sdc
+
+# Units in the target
+# Left out, each with a unit check that does not pass:
+# - syndrome_engine: with the gates that synthesis puts in, the check finds
+#   no relation between the registers and gives no answer (exit 2). It
+#   passes only with the reset named, a narrower claim than the partition's
+#   jobs make, or on a netlist without those gates.
+# - correction_unit: its syndrome queue holds 4 entries in place of 8. Alone,
+#   its inputs may push a fifth, so the two differ at own_delta. Only the
+#   pipeline bounds the queue at three, and the bench asserts that bound.
+# - syndrome_memory, row_store: their macro clocks now pass through clock
+#   gates. The check compares a macro at its pins, clock pins included, and
+#   takes a gate as an enable only in front of flip-flops, so a stopped macro
+#   clock differs from clk. The syndrome memory also gains a test_mode port
+#   that release 1.0.1's unit lacks. The bench and the port-exact comparison
+#   with release 1.0.1 cover both units.
+UNIT_EQ_UNITS ?= chien_forney
+
+# Sources of each unit, taken in the order of the partition's file list
+UNIT_EQ_FILES_chien_forney = gf256_pkg chien_forney
+UNIT_EQ_FILES_syndrome_engine = gf256_pkg clock_gate syndrome_engine
+UNIT_EQ_FILES_correction_unit = clock_gate correction_unit
+UNIT_EQ_FILES_syndrome_memory = gf256_pkg clock_gate regfile_128x64 syndrome_memory
+UNIT_EQ_FILES_row_store = clock_gate sram_256x64 row_store
+UNIT_EQ_HELD_syndrome_engine = test_mode: 0
+UNIT_EQ_HELD_correction_unit = test_mode: 0
+UNIT_EQ_HELD_syndrome_memory = test_mode: 0
+UNIT_EQ_HELD_row_store = test_mode: 0
+unit_sources = $(filter $(addprefix %/,$(addsuffix .sv,$(UNIT_EQ_FILES_$(1)))),$(2))
+
+# $(call unit_equivalence_rules,UNIT)
+define unit_equivalence_rules
+$(UNIT_EQ_DIR)/$(1)/synth/$(1).v: SYNTH_THREADS = $(UNIT_SYNTH_THREADS)
+$(UNIT_EQ_DIR)/$(1)/synth/$(1).v: $(call stamp,tools/synth.tcl flow/cell_report.py $(UNIT_EQ_SDC) $(call unit_sources,$(1),$(PARTITION_RTL)))
+	$$(call synthesize,$(1),$(call unit_sources,$(1),$(PARTITION_RTL)),$(UNIT_EQ_SDC),$(PARTITION_UNIT_GATING))
+
+$(UNIT_EQ_DIR)/$(1)/ref/$(1).ref.v $(UNIT_EQ_DIR)/$(1)/eq/pass: EQ_SCAN_OUTPUTS =
+$(UNIT_EQ_DIR)/$(1)/ref/$(1).ref.v $(UNIT_EQ_DIR)/$(1)/eq/pass: EQ_SCAN_HELD =
+$(UNIT_EQ_DIR)/$(1)/ref/$(1).ref.v: $(ECO_BUILD_DIR)/rtl/patched
+	$$(call reference,$(1),$(call unit_sources,$(1),$(ECO_PARTITION_RTL)))
+
+$(UNIT_EQ_DIR)/$(1)/eq/pass: $(UNIT_EQ_DIR)/$(1)/synth/$(1).v $(UNIT_EQ_DIR)/$(1)/ref/$(1).ref.v $(call stamp,tools/eqcheck/job.yaml.in)
+	$$(call equivalence,$(1),$$<,$(UNIT_EQ_DIR)/$(1)/ref/$(1).ref.v,$(UNIT_EQ_DIR)/$(1)/synth/hints,clk,$(PARTITION_EQ_EXTRA),$$(UNIT_EQ_HELD_$(1)))
+	@$(PYTHON) -c 'import json, sys; print("equivalence: $(1), %.0f s" % json.load(open(sys.argv[1]))["resources"]["wall_s"])' $$(@D)/report.json
+endef
+$(foreach unit,$(UNIT_EQ_UNITS),$(eval $(call unit_equivalence_rules,$(unit))))
+
+.PHONY: equiv-units-1.0.1
+equiv-units-1.0.1: $(foreach unit,$(UNIT_EQ_UNITS),$(UNIT_EQ_DIR)/$(unit)/eq/pass)
 endif
 
 .PHONY: synth-partition synth-top equiv-partition equiv-partition-placed equiv-top
