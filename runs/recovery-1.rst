@@ -73,7 +73,8 @@ each commit's netlist.
      - 7,829
      - 384, 2,889, 24
      - 12 of 12 equal
-     - the engine alone EQUIVALENT to step 2's with ``test_mode`` at 0
+     - the engine alone EQUIVALENT to release 1.0.1's from a named reset
+       (see below)
    * - 5, SRAM clocks
      - ``3522675``
      - 30,867
@@ -193,5 +194,18 @@ What did not prove
 The whole partition of step 3 against step 2's RTL: with ``test_mode``
 free the checker finds a real difference (in test mode the row gate opens
 on every beat), and with ``test_mode`` at 0 it gave no answer after 15
-minutes, nor with a named reset after 22. The engine alone proves in 44 s,
-which is the proof we rely on.
+minutes, nor with a named reset after 22.
+
+The syndrome engine alone, synthesized with its ports timed so that it
+gets its eight clock gates as in the partition, against release 1.0.1's
+engine with ``test_mode`` at 0: no answer after 388 s ("no relation
+between the registers was found; name the reset"). With the reset named
+(``rst`` for one cycle) it is EQUIVALENT in 57 s, and without gates in
+47 s. The first is a claim about runs that start from a reset only, so
+``make equiv-units-1.0.1`` leaves the engine out and holds the Chien and
+Forney unit alone (EQUIVALENT, 6 s); the log in ``tools/logs`` gives every
+unit's verdict. The correction unit, row store and syndrome memory cannot
+be proven against release 1.0.1's by design (a shorter queue, gated SRAM
+clock pins), so the bench and ``make compare-1.0.1`` stand for them.
+``make equiv-against-1.0.1``, the proof of step 1, fails from step 2 on
+for the same reasons.
