@@ -78,7 +78,8 @@ the clock gates (4) and the chain order (6) were ready before the queue
      - syndrome engine
      - row syndrome inputs at zero outside the own beats
      - 31,033
-     - engine proven equal to step 2's with ``test_mode`` at 0; bench
+     - engine proven equal to release 1.0.1's from a named reset; bench
+       and port comparison
    * - 5
      - row store, syndrome memory
      - SRAM clocks gated by their enables, each on a tree buffer
