@@ -1,6 +1,37 @@
 Staircase FEC decoder release notes
 ===================================
 
+Release 1.1
+-----------
+
+Release 1.1 recovers the partition's power and area and lays both levels
+out again around it. The partition is a drop-in at its ports: every bench
+run of release 1.0.1's ECO gives the same output stream, omission log and
+counters, cycle for cycle (``make compare-1.0.1``), and the bench figures
+are those of release 1.0.1 (384 decodes a block period, latency 2,889,
+write-back queue high-water mark 24). The late change stands in the RTL.
+The figures come from run ``signoff-release-6`` (``make signoff`` on a
+clean checkout of commit ``ce90afc``), whose record gives every verdict.
+
+What changed (*Release 1.1: the recovered partition*):
+
+* table forms in the syndrome memory and the Forney inverse, proven
+  against release 1.0.1's RTL before any clock gate went in;
+* clock gates in place of enable multiplexers, scanned through their test
+  enable and proven with the gates read as enables;
+* the correction unit's syndrome queue at four entries, with an assertion
+  on its occupancy bound in every bench run;
+* the row syndrome logic at rest outside the partition's own beats;
+* the SRAM clocks gated by their enables, each on a tree buffer beside its
+  macro;
+* scan chains ordered by clock leaf after the tree, at both levels;
+* a spare-cell set of 1% of the partition's cells for metal-only changes;
+* the partition's outline derived again at 54%, and the top's die from
+  the smaller partitions.
+
+Release 1.0.1 stays buildable and signed off from this repository (``make
+RELEASE=1.0.1 signoff``, run ``rebuild-1.0.1``).
+
 Release 1.0.1
 -------------
 
