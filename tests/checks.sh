@@ -1,11 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks, step by step, each with its log in build/.
+# Landing checks, each with its log in build/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build
-passed=0
-failed=0
-failures=()
 
 step() {
   local name=$1
@@ -13,11 +10,8 @@ step() {
   local log="build/ci.$name.log"
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 30 "$log"
   fi
@@ -26,21 +20,43 @@ step() {
 # Release 1.1's configurations. Release 1.0.1's sources, rules and layouts
 # are unchanged and signed off (make RELEASE=1.0.1 signoff), so its own
 # bench, mutant and layout steps no longer run here.
-step model make check-model
-step units make units
-step bench-partition make bench-partition
-step bench-top make bench-top
-step bench-omissions make bench-omissions
-step compare-1.0.1 make compare-1.0.1
-step coverage make coverage
-step mutants make mutants
-step place-partition make place-partition check-partition-floorplan
-step scan-partition make scan-partition
-step reset make reset-check
-step reset-two-state make reset-check-two-state
-step equivalence make equiv-partition-placed
-step early-partition make early-partition
-step early-top make early-top
+simulation() {
+  step model make check-model
+  step units make units
+  step bench-partition make bench-partition
+  step bench-top make bench-top
+  step bench-omissions make bench-omissions
+  step compare-1.0.1 make compare-1.0.1
+  step coverage make coverage
+}
 
-echo "ci: ${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+mutants() {
+  step mutants make mutants
+}
+
+# The reset runs and the early top read the synthesized netlists, so they
+# follow the placement that builds them.
+layout() {
+  step place-partition make place-partition check-partition-floorplan
+  step scan-partition make scan-partition
+  step reset make reset-check
+  step reset-two-state make reset-check-two-state
+  step equivalence make equiv-partition-placed
+  step early-partition make early-partition
+  step early-top make early-top
+}
+
+# GROUPS SIDE BY SIDE
+# The three groups share no build folder, and their thread counts together
+# fit the machine.
+start=$SECONDS
+simulation > build/ci.group.simulation 2>&1 &
+mutants > build/ci.group.mutants 2>&1 &
+layout > build/ci.group.layout 2>&1 &
+wait
+
+cat build/ci.group.simulation build/ci.group.mutants build/ci.group.layout
+passed=$(cat build/ci.group.* | grep -c '^PASS ')
+failed=$(cat build/ci.group.* | grep -c '^FAIL ')
+echo "ci: ${passed} passed, ${failed} failed, $((SECONDS - start)) s"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
