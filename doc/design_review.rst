@@ -299,7 +299,7 @@ gated clock held. The plan was corrected for each finding below.
        on the buffered ``scan_en`` and only D tied, and the set is placed
        before stitching.
      - ``make scan-partition`` and ``make scan-partition-final`` through
-       every chain with the 39 spare flops in; the placement check's chain
+       every chain with the 35 spare flops in; the placement check's chain
        count and spare list (run ``signoff-release-6``)
    * - B4
      - The table changes could not be proven against release 1.0.1's RTL

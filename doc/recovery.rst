@@ -170,12 +170,13 @@ those of release 1.0, placed by the same rules on the smaller core.
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only change will follow on this layout. 39 clusters of ten cells
+A metal-only change will follow on this layout. 35 clusters of nine cells
 stand on a grid across the core, off the macro halos: NAND2, NOR2, XOR2,
 INV, BUF, an AO22 in place of the two-input multiplexer that the kit lacks,
-AOI21, OAI21 and a scan flop, each cluster with its own tie cell. That is
-1% of the placed cells and 46.6 um2, placed after the utilization is
-measured. Gate inputs are tied and the gates are ``dont_touch``, with
+AOI21, OAI21 and a scan flop, each cluster with its own tie cell. The
+number of clusters is 1% of the cells placed at that point: 315 cells and
+35 ties, 41.8 um2 (run ``signoff-release-6``), placed after the
+utilization is measured. Gate inputs are tied and the gates are ``dont_touch``, with
 their outputs open, so that a change reaches them on M1 to M6 alone. Each
 spare flop is clocked from the clock net, so the tree takes it, takes its
 scan enable from the nearest scan flop's buffered enable and only its D

@@ -128,7 +128,9 @@ The 16.4 mW saved split as follows:
   draw 0.229 mW and now stand in the partition's own logic, with the
   ingest register.
 
-Cells went from 40,659 to 34,032 routed (33,881 and 30,862 synthesized).
+The spare cells are 350 instances (35 clusters of nine and their tie
+cells); the table's 351 adds the shares of buffers that also feed the spare
+flops' clock and scan enable. Cells went from 40,659 to 34,032 routed (33,881 and 30,862 synthesized).
 Hold buffers went from 4,339 to 900, and those between a flop's output and
 scan inputs alone from 3,519 to 140 (``make hold-buffers``), which is most
 of the difference between synthesized and routed cells.
