@@ -7,6 +7,66 @@ behaviour at the ports and the register map are given in the interface notes
 (*Staircase FEC decoder interface*). These notes cover what the chip needs to
 place, power, time and test the block.
 
+Release 1.1
+-----------
+
+Release 1.1 hands over the same block at the same ports, with the
+recovered partition (*Release 1.1: the recovered partition*). What the chip
+sees differs in the outline, the power and the clock figures, given below
+for each release. ``make handoff`` collects release 1.1's views from
+``build/r11``; ``make RELEASE=1.0.1 handoff`` collects release 1.0.1's ECO'd
+views from ``build/eco``. The sections that follow describe release 1.0.1
+where they give a figure without naming release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+   * - die
+     - 430.70 x 314.28 um
+     - 422.50 x 308.88 um
+   * - partition
+     - 129.06 um square
+     - 126.36 um square
+   * - pins, layers, arrangement, channels
+     - as described below
+     - unchanged, on the smaller outline
+   * - power at TT, workload
+     - 326.3 mW (partitions of 53.1 mW)
+     - 227.9 mW (partitions of 36.7 mW)
+   * - IR drop on VDD, top and partition
+     - 1.18% and 0.67%
+     - 1.42% and 0.44%
+   * - ``clk`` insertion to the top's registers, SS
+     - 384.0 / 402.1 / 415.8 ps
+     - 410.4 / 417.5 / 424.3 ps
+   * - ``clk`` insertion to the top's registers, FF
+     - 231.2 / 243.6 / 250.9 ps
+     - 248.6 / 254.3 / 258.8 ps
+   * - ``clk`` to the partitions' pins, SS and FF
+     - 195.8 to 207.3 ps, 119.0 to 127.2 ps
+     - 194.3 to 215.2 ps, 115.3 to 132.8 ps
+   * - ``mgmt_clk`` insertion, SS and FF
+     - 63.4 and 37.6 ps (mean)
+     - 62.9 and 37.3 ps (mean)
+   * - scan chains
+     - 4 chains of 2,021 to 2,022 flops a partition
+     - 4 chains of 1,966 flops a partition, spare flops included
+
+Insertion figures are minimum, mean and maximum from ``make report-clocks``
+(runs ``rebuild-1.0.1`` and ``signoff-release-6``).
+
+The partition holds 35 clusters of spare cells for a metal-only change
+(NAND2, NOR2, XOR2, INV, BUF, AO22, AOI21, OAI21 and a scan flop each),
+whose outputs are open and whose inputs are tied. Each of the four
+partition chains holds 1,966 flops, the spare flops included, in an order
+that follows the clock tree. ``make flat-timing`` therefore lists 18,940
+drivers without a load at release 1.1: 17,260 full-adder ``CON`` outputs as
+before, and the 1,680 outputs of the spare gates (run
+``signoff-release-6``).
+
 Hand-off views
 --------------
 

@@ -189,6 +189,36 @@ tree that the run was made from.
      - 0
      - 0
      - 2,861
+   * - ``recovery-1``
+     - 1bee387 to 3522675
+     - partition, release 1.1
+     - synthesis, bench, proofs, one commit a step
+     - met (estimate)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 7,994 at synthesis
+   * - ``signoff-release-6``
+     - 15de398
+     - partition, release 1.1
+     - final, GDS, views, whole sign-off
+     - +53.4 (sign-off +64.7)
+     - 0
+     - +29.6 (FF +10.1; sign-off +8.7)
+     - 0
+     - 0
+     - 5,989
+   * - ``signoff-release-6``
+     - 15de398
+     - top, release 1.1
+     - final, GDS, whole sign-off
+     - +165.8 (sign-off +170.9)
+     - 0
+     - +30.4 (FF +10.1; sign-off +9.6)
+     - 0
+     - 0
+     - 2,800
 
 Records:
 
@@ -230,3 +260,9 @@ Records:
    mutants-4
    signoff-release-5
    release-3
+   recovery-1
+   mutants-5
+   area-2
+   rebuild-1.0.1
+   signoff-release-6
+   handoff-1.1
