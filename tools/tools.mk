@@ -52,10 +52,10 @@ define synthesize
 @tail -n 9 $(@D)/$(1).cell_report.txt
 endef
 
-# Release 1.1's partition has clock gates in place of enable multiplexers.
+# Releases 1.1 and 1.2 have clock gates in place of enable multiplexers.
 # Their hints, beside the stages, let the equivalence check read each gate
 # as the enable that it replaced.
-PARTITION_CLOCK_GATING ?= $(if $(filter 1.1,$(RELEASE)),1,0)
+PARTITION_CLOCK_GATING ?= $(if $(filter 1.1 1.2,$(RELEASE)),1,0)
 PARTITION_SYNTH_OPTIONS = $(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)') \
   $(if $(filter 1,$(PARTITION_CLOCK_GATING)),-clock_gating 1)
 
