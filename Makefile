@@ -2,10 +2,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # RELEASES
-# Release 1.1, the recovered partition, is the default and builds in
-# build/r11. Release 1.0.1 keeps its configurations, sources and rules and
+# Release 1.2, a metal-only change of release 1.1's routed partition, is the
+# default and builds in build/r12. It starts from release 1.1's layout, which
+# builds in build/r11 (make RELEASE=1.1 TARGET), and keeps its layout
+# settings. Release 1.0.1 keeps its configurations, sources and rules and
 # builds in build/ itself: make RELEASE=1.0.1 TARGET.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0.1)
 BUILD_DIR ?= build
 CONFIG_SUFFIX :=
@@ -13,8 +15,13 @@ else ifeq ($(RELEASE),1.1)
 BUILD_DIR ?= build/r11
 CONFIG_SUFFIX := _r11
 export FLOW_VARIANT := r11
+else ifeq ($(RELEASE),1.2)
+BUILD_DIR ?= build/r12
+CONFIG_SUFFIX := _r12
+export FLOW_VARIANT := r11
+START_BUILD_DIR := build/r11
 else
-$(error RELEASE is 1.1 or 1.0.1, not '$(RELEASE)')
+$(error RELEASE is 1.2, 1.1 or 1.0.1, not '$(RELEASE)')
 endif
 # The layout scripts and checks find their folder by it.
 export BUILD_DIR
@@ -85,7 +92,7 @@ units:
 	BUILD_DIR=$(BUILD_DIR)/units_mem bash tests/units/run_mem.sh
 	BUILD_DIR=$(BUILD_DIR)/units_ctl bash tests/units/run_ctl.sh
 	bash tests/units/run_top.sh
-ifeq ($(RELEASE),1.1)
+ifneq ($(filter 1.1 1.2,$(RELEASE)),)
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_r11 R11_DIR=$(CURDIR)/rtl/r11 UNITS=chien_forney bash tests/units/run.sh
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_mem_r11 R11_DIR=$(CURDIR)/rtl/r11 bash tests/units/run_mem.sh mem_syndrome_memory mem_table_forms
 endif
@@ -109,8 +116,9 @@ OMISSION_DIR := $(BUILD_DIR)/omissions
 OMISSION_TESTS := workload errors align overload reset_core reset_both reset_transfer
 OMISSION_EXPECTED := overload
 OMISSION_RUN_LIMIT_S ?= 300
-# Release 1.1 carries the late change, so it runs the ECO's cases.
-OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)
+# Release 1.1 carries the late change, so it runs the ECO's cases, and
+# release 1.2 runs its own.
+OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)$(if $(filter 1.2,$(RELEASE)),+cases=tests/cases/r12)
 
 .PHONY: bench-omissions
 bench-omissions:
@@ -305,7 +313,7 @@ picture-top: $(TOP_DIR)/place.odb
 # Macros outlined and named at both levels, and the partition's placement
 # density, written to doc/images/.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
-PICTURE_DIR := $(if $(filter 1.1,$(RELEASE)),doc/images/r11,doc/images)
+PICTURE_DIR := $(if $(filter 1.1 1.2,$(RELEASE)),doc/images/r$(subst .,,$(RELEASE)),doc/images)
 .PHONY: pictures picture-partition-final picture-top-final
 pictures: picture-partition-final picture-top-final
 

@@ -1,0 +1,125 @@
+include = "signoff/staircase_decoder_r12.limits.toml"
+name = "staircase_decoder_r12"
+design = "designs/staircase_decoder_r12.json"
+
+# Release 1.2: release 1.1's top, its own layout unchanged, on the changed
+# partitions. Its GDS merges release 1.2's partition.
+[files]
+synth = "build/r11/staircase_decoder/synth/staircase_decoder.v"
+def = "build/r12/staircase_decoder/final/staircase_decoder.def"
+gds = "build/r12/staircase_decoder/final/staircase_decoder.gds"
+
+[frozen]
+start = "build/r11/staircase_decoder/final/staircase_decoder.odb"
+keep = ["ports", "netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the top's own layout is release 1.1's final, filled database unchanged; only the partition inside changes, and the partition keeps its pins, LEF and outline"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drivers.sdc", "constraints/staircase_decoder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drivers.sdc", "constraints/staircase_decoder.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "decoder_partition"
+lef = "build/r12/decoder_partition/final/decoder_partition.lef"
+gds = "build/r12/decoder_partition/final/decoder_partition.gds"
+lib = { slow = "build/r12/decoder_partition/final/decoder_partition_slow.lib", typical = "build/r12/decoder_partition/final/decoder_partition_typical.lib", fast = "build/r12/decoder_partition/final/decoder_partition_fast.lib" }
+report = "build/r12/signoff/decoder_partition_r12/report.json"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "four-phase request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_ack"]
+reason = "four-phase acknowledge back into the management domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_write", "u_register_port.access_addr", "u_register_port.access_wdata"]
+reason = "command held from the request's rising edge until it falls; the core uses it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+reason = "read data held while the acknowledge is high; captured only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+reason = "asynchronous reset ports, each synchronized in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[6]"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are word aligned and the interface ignores the two low bits"
+
+# FAULTS OF THE BENCH
+# The top's faults of releases 1.0.1 and 1.1. The bench reads the RTL that
+# the design lists, so a planted patch needs no rebuild.
+[[fault]]
+patch = "tests/faults/credit_reset_5_to_4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/started_inverted_part5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_partition_3_drop_in_flush.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_partition_0_stall_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r11_partition_1_drop_held.patch"
+fails = "bench"
