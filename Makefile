@@ -226,8 +226,10 @@ $(PART_DIR)/cts.odb: $(PART_DIR)/place.odb $(call stamp,flow/partition/cts.tcl)
 $(PART_DIR)/route.odb: $(PART_DIR)/cts.odb $(call stamp,flow/partition/route.tcl)
 	$(PNR) flow/partition/route.tcl
 
+ifneq ($(RELEASE),1.2)
 $(PART_FINAL)/$(PARTITION).odb: $(PART_DIR)/route.odb $(call stamp,flow/partition/final.tcl)
 	$(PNR) flow/partition/final.tcl
+endif
 
 $(PART_FINAL)/$(PARTITION).def: $(PART_FINAL)/$(PARTITION).odb
 
@@ -282,8 +284,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(PART_VIEWS) $(call stamp,flow/top/cts
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,flow/top/route.tcl)
 	$(PNR) flow/top/route.tcl
 
+ifneq ($(RELEASE),1.2)
 $(TOP_FINAL)/$(TOP).odb: $(TOP_DIR)/route.odb $(call stamp,flow/top/final.tcl)
 	$(PNR) flow/top/final.tcl
+endif
 
 $(TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).odb
 
@@ -308,6 +312,61 @@ check-top-floorplan: $(TOP_DIR)/place.odb
 
 picture-top: $(TOP_DIR)/place.odb
 	LEVEL=top STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# RELEASE 1.2, A METAL-ONLY CHANGE OF RELEASE 1.1
+# The stage starts from release 1.1's routed and filled partition. The cone
+# tool finds the change in the changed registers' cones and plans it as pin
+# moves or spare gates. The pins stage reconnects them, the wiring tool cuts
+# each leaving pin off its old net and plans a branch to each joining pin,
+# the router draws the branches in a scratch layout where every other shape
+# is held, and the spliced DEF becomes the final database. The top keeps
+# release 1.1's own layout, copied as it is.
+ifeq ($(RELEASE),1.2)
+START_PART_FINAL := $(START_BUILD_DIR)/$(PARTITION)/final
+START_TOP_FINAL := $(START_BUILD_DIR)/$(TOP)/final
+ECO_STAGE_DIR := $(PART_DIR)/eco
+ECO_STAGE_REGISTERS := u_correction_unit.apply_q
+FUNCTION_LIBS = $(call asap7_slow,LVT) $(call asap7_slow,SLVT) $(call asap7_slow,RVT)
+ECO_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(UNIT_LEFS)
+
+.PHONY: start-layout
+start-layout:
+	$(MAKE) RELEASE=1.1 final-partition final-top $(START_TOP_FINAL)/$(TOP).lef
+
+$(ECO_STAGE_DIR)/patch.json: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/eco/rewire.py flow/eco/cone.py $(START_PART_FINAL)/$(PARTITION).v $(START_PART_FINAL)/$(PARTITION).def)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco/rewire.py --new $< --frozen $(START_PART_FINAL)/$(PARTITION).v --def $(START_PART_FINAL)/$(PARTITION).def \
+	  --liberty $(FUNCTION_LIBS) $(addprefix --register ,$(ECO_STAGE_REGISTERS)) --out $@ --tcl $(@D)/patch.tcl
+
+$(ECO_STAGE_DIR)/pins.def: $(ECO_STAGE_DIR)/patch.json $(call stamp,flow/eco/pins.tcl flow/eco/moves.tcl $(START_PART_FINAL)/$(PARTITION).odb)
+	FROZEN_DIR=$(START_PART_FINAL) ECO_PATCH=$(@D)/patch.tcl $(PNR) flow/eco/pins.tcl > $(@D)/pins.log 2>&1 \
+	  || { tail -n 20 $(@D)/pins.log; exit 1; }
+	grep '^eco:' $(@D)/pins.log
+
+$(ECO_STAGE_DIR)/scratch.tcl: $(ECO_STAGE_DIR)/pins.def $(call stamp,flow/eco/wires.py)
+	$(PYTHON) flow/eco/wires.py plan --def $< --lef $(ECO_LEFS) --patch $(@D)/patch.json --plan $(@D)/plan.json --scratch $@
+
+$(ECO_STAGE_DIR)/branches.def: $(ECO_STAGE_DIR)/scratch.tcl $(call stamp,flow/eco/branches.tcl)
+	$(PNR) flow/eco/branches.tcl > $(@D)/branches.log 2>&1 || { tail -n 20 $(@D)/branches.log; exit 1; }
+	grep -E '^eco:|DRT-9910|Total wire length on LAYER M[234] ' $(@D)/branches.log
+
+$(ECO_STAGE_DIR)/route.def: $(ECO_STAGE_DIR)/branches.def
+	$(PYTHON) flow/eco/wires.py splice --def $(@D)/pins.def --lef $(ECO_LEFS) --plan $(@D)/plan.json \
+	  --routed $< --violations $(@D)/branches.drc.rpt --out $@ --nets $(@D)/changed.tcl
+
+$(PART_FINAL)/$(PARTITION).odb: $(ECO_STAGE_DIR)/route.def $(call stamp,flow/eco/final.tcl flow/eco/moves.tcl)
+	FROZEN_DIR=$(START_PART_FINAL) $(PNR) flow/eco/final.tcl
+	$(PYTHON) flow/eco/wires.py compare $(ECO_STAGE_DIR)/route.def $(@D)/$(PARTITION).def
+
+# The top's own layout, the files that its views and flat timing read.
+START_TOP_FILES := $(addprefix $(TOP).,odb def v sdc) $(foreach c,slow typical fast,$(TOP)_$(c).spef)
+$(TOP_FINAL)/$(TOP).odb: $(call stamp,$(addprefix $(START_TOP_FINAL)/,$(START_TOP_FILES)))
+	@mkdir -p $(@D)
+	cp $(addprefix $(START_TOP_FINAL)/,$(START_TOP_FILES)) $(@D)/
+
+.PHONY: eco-partition-stage
+eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb
+endif
 
 # PICTURES OF THE FINAL LAYOUTS
 # Macros outlined and named at both levels, and the partition's placement
@@ -558,6 +617,12 @@ ifeq ($(RELEASE),1.0.1)
 signoff:
 	@status=0; $(MAKE) final-partition final-top eco-top || status=1; \
 	$(MAKE) -j 2 -k signoff-frozen signoff-eco || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+else ifeq ($(RELEASE),1.2)
+signoff:
+	@status=0; $(MAKE) start-layout || status=1; \
+	$(MAKE) final-partition final-top || status=1; \
+	$(MAKE) -k signoff-top-run || status=1; \
 	$(MAKE) -k own-checks || status=1; exit $$status
 else
 signoff:

@@ -13,7 +13,7 @@ gds = "build/r12/decoder_partition/final/decoder_partition.gds"
 # vias V1 to V3 may change. M1 is held because a jog on a cell's M1 pin
 # breaks the kit's rule that V0 be as wide as M1.
 [frozen]
-start = "build/r11/decoder_partition/final/decoder_partition.odb"
+start = "build/r11/decoder_partition/final/decoder_partition.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["M1", "V4", "M5", "V5", "M6"]
 reason = "release 1.2 is a metal-only change of release 1.1's routed partition: no cell is added, removed, resized or moved, new gates come only from the spare clusters, and only M2 to M4 and V1 to V3 change"

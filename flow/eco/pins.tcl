@@ -1,0 +1,19 @@
+source flow/partition/settings.tcl
+source flow/common/setup.tcl
+
+# FROZEN DATABASE AND PATCH
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+read_db $::env(FROZEN_DIR)/$design.odb
+set block [ord::get_db_block]
+source $::env(ECO_PATCH)
+
+source flow/eco/moves.tcl
+eco_move_pins $block $eco_moves
+
+if {[llength $eco_spares] > 0} {
+  error "eco: spare gates in the patch, which this stage does not connect yet"
+}
+
+write_db $eco_dir/pins.odb
+write_def $eco_dir/pins.def
