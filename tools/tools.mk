@@ -209,6 +209,27 @@ $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass: $(BUILD_DIR)/decoder_partiti
 equiv-against-1.0.1: $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass
 endif
 
+# RELEASE 1.2 AGAINST ITS RTL
+# The change's reference netlist (release 1.1's synthesized netlist with the
+# changed cones that synthesis of release 1.2 gives) and the routed, changed
+# netlist are each proved against release 1.2's RTL. The reference reads the
+# hints of release 1.1's synthesis. With those hints the routed netlist's
+# check finds no relation between the registers (exit 2), and with the hints
+# of release 1.2's own synthesis it proves.
+ifeq ($(RELEASE),1.2)
+START_SYNTH_HINTS = $(START_BUILD_DIR)/decoder_partition/synth/hints
+
+$(BUILD_DIR)/decoder_partition/eq/reference/pass: $(BUILD_DIR)/decoder_partition/eco/reference.v $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in)
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(START_SYNTH_HINTS),clk,$(PARTITION_EQ_EXTRA))
+
+$(BUILD_DIR)/decoder_partition/eq/final/pass: $(BUILD_DIR)/decoder_partition/final/decoder_partition.v $(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v $(call stamp,tools/eqcheck/job.yaml.in) \
+  | $(BUILD_DIR)/decoder_partition/synth/decoder_partition.v
+	$(call equivalence,decoder_partition,$<,$(BUILD_DIR)/decoder_partition/eq/decoder_partition.ref.v,$(PARTITION_EQ_HINTS),clk,$(PARTITION_EQ_EXTRA),$(PARTITION_EQ_PLACED_HELD))
+
+.PHONY: equiv-r12
+equiv-r12: $(BUILD_DIR)/decoder_partition/eq/reference/pass $(BUILD_DIR)/decoder_partition/eq/final/pass
+endif
+
 # EQUIVALENCE BY UNIT AGAINST RELEASE 1.0.1
 # Each unit that release 1.1 changes is synthesized alone, with the release's
 # script and clock gates, and proven against the same unit of release 1.0.1
