@@ -251,7 +251,8 @@ $(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def $(call stamp,flow
 	$(PARTITION_GDS)
 
 .PHONY: final-partition signoff-partition-route
-final-partition: $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib) $(PART_FINAL)/$(PARTITION).lef $(PART_FINAL)/$(PARTITION).gds
+final-partition: $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib) $(PART_FINAL)/$(PARTITION).lef $(PART_FINAL)/$(PARTITION).gds \
+  $(if $(filter 1.2,$(RELEASE)),$(PART_DIR)/eco/reference.v)
 
 signoff-partition-route: final-partition
 	$(SIGNOFF) run signoff/$(PART_CONFIG).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PART_CONFIG).route
@@ -338,6 +339,15 @@ $(ECO_STAGE_DIR)/patch.json: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/
 	$(PYTHON) flow/eco/rewire.py --new $< --frozen $(START_PART_FINAL)/$(PARTITION).v --def $(START_PART_FINAL)/$(PARTITION).def \
 	  --liberty $(FUNCTION_LIBS) $(addprefix --register ,$(ECO_STAGE_REGISTERS)) --out $@ --tcl $(@D)/patch.tcl
 
+# The reference of the sign-off equivalence: release 1.1's synthesized
+# netlist with the changed registers' cones that synthesis of release 1.2
+# gives. A fresh synthesis of release 1.2 builds every cone anew, and against
+# the kept layout the sign-off proof leaves a Chien register undecided.
+$(ECO_STAGE_DIR)/reference.v: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/eco/reference.py flow/eco/cone.py $(START_BUILD_DIR)/$(PARTITION)/synth/$(PARTITION).v)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco/reference.py --start $(START_BUILD_DIR)/$(PARTITION)/synth/$(PARTITION).v --new $< \
+	  $(addprefix --register ,$(ECO_STAGE_REGISTERS)) --out $@
+
 $(ECO_STAGE_DIR)/pins.def: $(ECO_STAGE_DIR)/patch.json $(call stamp,flow/eco/pins.tcl flow/eco/moves.tcl $(START_PART_FINAL)/$(PARTITION).odb)
 	FROZEN_DIR=$(START_PART_FINAL) ECO_PATCH=$(@D)/patch.tcl $(PNR) flow/eco/pins.tcl > $(@D)/pins.log 2>&1 \
 	  || { tail -n 20 $(@D)/pins.log; exit 1; }
@@ -365,7 +375,7 @@ $(TOP_FINAL)/$(TOP).odb: $(call stamp,$(addprefix $(START_TOP_FINAL)/,$(START_TO
 	cp $(addprefix $(START_TOP_FINAL)/,$(START_TOP_FILES)) $(@D)/
 
 .PHONY: eco-partition-stage
-eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb
+eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb $(ECO_STAGE_DIR)/reference.v
 endif
 
 # PICTURES OF THE FINAL LAYOUTS
@@ -648,14 +658,39 @@ signoff-partition-eco-run:
 signoff-top-eco-run: signoff-partition-eco-run
 	@$(call signoff_run,$(TOP)_eco)
 
+ifeq ($(RELEASE),1.2)
+# Release 1.2 keeps release 1.1's floorplan, placement and chains, so their
+# checks run on release 1.1's build, and the shift runs on the changed
+# partition's routed netlist at both levels.
+OWN_CHECKS := start-floorplan-checks check-eco-budget-r12 spare-use equiv-r12 scan-partition-final scan-top-final \
+  reset-check reset-check-two-state flat-timing report-clocks slvt-share check-targets hold-buffers
+else
 OWN_CHECKS := check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \
   report-clocks slvt-share check-targets reset-check-two-state
+endif
 ifeq ($(RELEASE),1.0.1)
 OWN_CHECKS += flat-timing-eco check-eco-budget
-else
+else ifeq ($(RELEASE),1.1)
 OWN_CHECKS += scan-partition-final hold-buffers
 endif
 own-checks: $(OWN_CHECKS)
+
+.PHONY: start-floorplan-checks check-eco-budget-r12 spare-use scan-top-final
+start-floorplan-checks:
+	$(MAKE) RELEASE=1.1 check-partition-floorplan check-top-floorplan
+
+# Cells added, removed, resized or moved, and cells whose pins changed nets,
+# against 3% of release 1.1's partition.
+check-eco-budget-r12:
+	$(PYTHON) flow/check_eco_budget.py --report $(BUILD_DIR)/signoff/$(PART_CONFIG)/report.json \
+	  --frozen-netlist $(START_BUILD_DIR)/$(PARTITION)/final/$(PARTITION).v --final-netlist $(PART_FINAL)/$(PARTITION).v
+
+spare-use: $(PART_FINAL)/$(PARTITION).odb
+	$(PYTHON) flow/eco/spares.py --start $(START_BUILD_DIR)/$(PARTITION)/final/$(PARTITION).v --final $(PART_FINAL)/$(PARTITION).v
+
+scan-top-final: $(PART_FINAL)/$(PARTITION).odb $(TOP_FINAL)/$(TOP).odb $(BUILD_DIR)/cell_models/asap7_slow.v
+	GATE_SIM='$(GATE_SIM)' PYTHON='$(PYTHON)' BUILD_DIR='$(BUILD_DIR)' SCAN_RUN=top_final \
+	  PARTITION_NETLIST=$(PART_FINAL)/$(PARTITION).v TOP_NETLIST=$(TOP_FINAL)/$(TOP).v bash tests/scan/run.sh top
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

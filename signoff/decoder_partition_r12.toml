@@ -4,8 +4,11 @@ design = "designs/decoder_partition_r12.json"
 
 # Release 1.2: release 1.1's routed partition with the radius of pair O's
 # pass 2 changed in metal, built in build/r12 from build/r11.
+# The equivalence reference is release 1.1's synthesized netlist with the
+# changed cone of release 1.2's synthesis (flow/eco/reference.py); make
+# equiv-r12 proves it and the routed netlist against release 1.2's RTL.
 [files]
-synth = "build/r12/decoder_partition/synth/decoder_partition.v"
+synth = "build/r12/decoder_partition/eco/reference.v"
 def = "build/r12/decoder_partition/final/decoder_partition.def"
 gds = "build/r12/decoder_partition/final/decoder_partition.gds"
 

@@ -387,8 +387,9 @@ def splice(args):
         changed[branch["old_net"]] = remove_elements(old, branch["cut"] + [branch["access"]])
         new = changed.get(branch["net"], statements[branch["net"]])
         changed[branch["net"]] = add_elements(new, [branch["access"]] + [element.text for element in added])
-        print(f"wires: {name} adds {len(added)} elements to {branch['net']}: "
-              + ", ".join(sorted({element.layer for element in added})))
+        print(f"wires: {name} adds {len(added)} elements to {branch['net']}: {summary(added)}")
+        print(f"wires: {branch['old_net']} loses {len(branch['cut'])} elements at {branch['cell']}/{branch['pin']}: "
+              f"{summary([element for text in branch['cut'] for element in parse_route('+ ROUTED ' + text + ' ;')])}")
     body = text[nets_start:nets_end]
     for name, statement in changed.items():
         body = body.replace(statements[name], statement, 1)
@@ -438,6 +439,23 @@ def check_violations(path, branches):
             continue
         raise ValueError(f"{branch['name']}: the router left {kind} on {layer} at {box} ({' '.join(sources)})")
     print(f"wires: {accepted} shorts of a branch with its own net at the joining shape, as planned")
+
+
+def summary(elements):
+    """Wire length by layer and vias by name, for the run record."""
+    lengths = {}
+    vias = {}
+    for element in elements:
+        if element.kind == "wire":
+            (x1, y1), (x2, y2) = element.points
+            lengths[element.layer] = lengths.get(element.layer, 0) + abs(x1 - x2) + abs(y1 - y2)
+        elif element.kind == "via":
+            vias[element.via] = vias.get(element.via, 0) + 1
+        else:
+            lengths.setdefault(element.layer, 0)
+    parts = [f"{layer} {length / 1000:.3f} um" for layer, length in sorted(lengths.items())]
+    parts += [f"{count} {name}" for name, count in sorted(vias.items())]
+    return ", ".join(parts) if parts else "nothing"
 
 
 def remove_elements(statement, texts):
