@@ -209,6 +209,12 @@ $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass: $(BUILD_DIR)/decoder_partiti
 equiv-against-1.0.1: $(BUILD_DIR)/decoder_partition/eq_1.0.1/synth/pass
 endif
 
+# SPARE MAP
+# Maps a changed cone onto the spare masters alone, for the metal-only stage.
+SPARE_MASTERS ?= NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  AO22x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+ECO_MAPPER = $(GATESYN) tools/map_spares.tcl -libs '$(call asap7_slow,LVT)' -cells '$(SPARE_MASTERS)'
+
 # RELEASE 1.2 AGAINST ITS RTL
 # The change's reference netlist (release 1.1's synthesized netlist with the
 # changed cones that synthesis of release 1.2 gives) and the routed, changed
