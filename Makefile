@@ -376,6 +376,35 @@ $(TOP_FINAL)/$(TOP).odb: $(call stamp,$(addprefix $(START_TOP_FINAL)/,$(START_TO
 
 .PHONY: eco-partition-stage
 eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb $(ECO_STAGE_DIR)/reference.v
+
+# SPARE TRIAL
+# The same change made from spare gates alone, with the pin moves left out,
+# in a folder of its own. It is not the release: it tries the spare map, the
+# new nets and the routing of a larger change on the same start.
+SPARE_TRIAL_DIR := $(BUILD_DIR)/spare_trial
+SPARE_TRIAL_ECO := $(SPARE_TRIAL_DIR)/$(PARTITION)/eco
+.PHONY: eco-spare-trial
+eco-spare-trial: $(PART_DIR)/synth/$(PARTITION).v
+	@rm -rf $(SPARE_TRIAL_DIR) && mkdir -p $(SPARE_TRIAL_ECO)
+	$(PYTHON) flow/eco/rewire.py --new $< --frozen $(START_PART_FINAL)/$(PARTITION).v --def $(START_PART_FINAL)/$(PARTITION).def \
+	  --liberty $(FUNCTION_LIBS) $(addprefix --register ,$(ECO_STAGE_REGISTERS)) --spares-only --mapper "$(ECO_MAPPER)" \
+	  --spare-masters $(SPARE_MASTERS) --work $(SPARE_TRIAL_ECO)/map --out $(SPARE_TRIAL_ECO)/patch.json --tcl $(SPARE_TRIAL_ECO)/patch.tcl
+	BUILD_DIR=$(SPARE_TRIAL_DIR) FROZEN_DIR=$(START_PART_FINAL) ECO_PATCH=$(SPARE_TRIAL_ECO)/patch.tcl \
+	  $(PNR) flow/eco/pins.tcl > $(SPARE_TRIAL_ECO)/pins.log 2>&1 || { tail -n 20 $(SPARE_TRIAL_ECO)/pins.log; exit 1; }
+	$(PYTHON) flow/eco/wires.py plan --def $(SPARE_TRIAL_ECO)/pins.def --lef $(ECO_LEFS) --patch $(SPARE_TRIAL_ECO)/patch.json \
+	  --plan $(SPARE_TRIAL_ECO)/plan.json --scratch $(SPARE_TRIAL_ECO)/scratch.tcl
+	BUILD_DIR=$(SPARE_TRIAL_DIR) $(PNR) flow/eco/branches.tcl > $(SPARE_TRIAL_ECO)/branches.log 2>&1 \
+	  || { tail -n 20 $(SPARE_TRIAL_ECO)/branches.log; exit 1; }
+	$(PYTHON) flow/eco/wires.py splice --def $(SPARE_TRIAL_ECO)/pins.def --lef $(ECO_LEFS) --plan $(SPARE_TRIAL_ECO)/plan.json \
+	  --routed $(SPARE_TRIAL_ECO)/branches.def --violations $(SPARE_TRIAL_ECO)/branches.drc.rpt \
+	  --out $(SPARE_TRIAL_ECO)/route.def --nets $(SPARE_TRIAL_ECO)/changed.tcl
+	BUILD_DIR=$(SPARE_TRIAL_DIR) FROZEN_DIR=$(START_PART_FINAL) $(PNR) flow/eco/final.tcl > $(SPARE_TRIAL_DIR)/final.log 2>&1 \
+	  || { tail -n 20 $(SPARE_TRIAL_DIR)/final.log; exit 1; }
+	grep '^timing:' $(SPARE_TRIAL_DIR)/final.log
+	$(PYTHON) flow/eco/wires.py compare $(SPARE_TRIAL_ECO)/route.def $(SPARE_TRIAL_DIR)/$(PARTITION)/final/$(PARTITION).def
+	$(PYTHON) flow/eco/spares.py --start $(START_PART_FINAL)/$(PARTITION).v --final $(SPARE_TRIAL_DIR)/$(PARTITION)/final/$(PARTITION).v
+	$(SIGNOFF) run signoff/$(PART_CONFIG).toml -j $(SIGNOFF_JOBS) -D final=$(SPARE_TRIAL_DIR)/$(PARTITION)/final \
+	  --only frozen,routing,equiv,structure,slack --out $(BUILD_DIR)/signoff/$(PART_CONFIG).spare_trial
 endif
 
 # PICTURES OF THE FINAL LAYOUTS
@@ -486,8 +515,8 @@ $(TOP_FINAL)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(PART_FINAL)/$(PARTITION)_%.
 $(TOP_FINAL)/$(TOP).lef: $(TOP_FINAL)/$(TOP)_slow.lib
 
 handoff: final-top $(foreach c,slow typical fast,$(TOP_FINAL)/$(TOP)_$(c).lib) $(TOP_FINAL)/$(TOP).lef flat-timing
-	$(PYTHON) flow/handoff.py --release 1.1 --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
-	cp $(BUILD_DIR)/handoff.rst runs/handoff-1.1.rst
+	$(PYTHON) flow/handoff.py --release $(RELEASE) --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
+	cp $(BUILD_DIR)/handoff.rst runs/handoff-$(RELEASE).rst
 endif
 
 # OWN CHECKS OF THE NETLISTS
@@ -662,7 +691,7 @@ ifeq ($(RELEASE),1.2)
 # Release 1.2 keeps release 1.1's floorplan, placement and chains, so their
 # checks run on release 1.1's build, and the shift runs on the changed
 # partition's routed netlist at both levels.
-OWN_CHECKS := start-floorplan-checks check-eco-budget-r12 spare-use equiv-r12 scan-partition-final scan-top-final \
+OWN_CHECKS := start-floorplan-checks check-eco-budget-r12 spare-use equiv-r12 check-top-unchanged scan-partition-final scan-top-final \
   reset-check reset-check-two-state flat-timing report-clocks slvt-share check-targets hold-buffers
 else
 OWN_CHECKS := check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \
@@ -675,7 +704,15 @@ OWN_CHECKS += scan-partition-final hold-buffers
 endif
 own-checks: $(OWN_CHECKS)
 
-.PHONY: start-floorplan-checks check-eco-budget-r12 spare-use scan-top-final
+.PHONY: start-floorplan-checks check-eco-budget-r12 spare-use scan-top-final check-top-unchanged
+# The top's own layout is release 1.1's, byte for byte. Sign-off's frozen
+# check refuses a start equal to the final layout, so this stands in.
+check-top-unchanged: $(TOP_FINAL)/$(TOP).odb
+	@status=0; for name in $(TOP).def $(TOP).v; do \
+	  if cmp -s $(START_TOP_FINAL)/$$name $(TOP_FINAL)/$$name; then echo "pass top-unchanged: $$name equals release 1.1's"; \
+	  else echo "FAIL top-unchanged: $(TOP_FINAL)/$$name differs from $(START_TOP_FINAL)/$$name"; status=1; fi; \
+	done; exit $$status
+
 start-floorplan-checks:
 	$(MAKE) RELEASE=1.1 check-partition-floorplan check-top-floorplan
 

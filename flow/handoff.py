@@ -48,6 +48,22 @@ def views_r11(build):
     return files
 
 
+def views_r12(build):
+    """Release 1.2: release 1.1's layout with the partition changed in metal."""
+    files = [(target, f"signoff/{PARTITION}_r12.toml" if target.endswith("budgets.toml") else source)
+             for target, source in views_r11(build)]
+
+    # METAL-ONLY STAGE: ITS SCRIPTS, PATCH, PLAN AND SPLICED DATABASE
+    for name in ("flow/eco/rewire.py", "flow/eco/cone.py", "flow/eco/pins.tcl", "flow/eco/moves.tcl",
+                 "flow/eco/wires.py", "flow/eco/branches.tcl", "flow/eco/final.tcl", "flow/eco/reference.py",
+                 "tools/map_spares.tcl"):
+        files.append((f"eco/{os.path.basename(name)}", name))
+    stage = os.path.join(build, PARTITION, "eco")
+    for name in ("patch.json", "patch.tcl", "plan.json", "route.def", "reference.v"):
+        files.append((f"eco/{name}", os.path.join(stage, name)))
+    return files
+
+
 def views(build):
     eco = os.path.join(build, "eco")
     partition_final = os.path.join(eco, PARTITION, "final")
@@ -102,12 +118,12 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
-    parser.add_argument("--release", choices=("1.0.1", "1.1"), default="1.0.1")
+    parser.add_argument("--release", choices=("1.0.1", "1.1", "1.2"), default="1.0.1")
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--manifest", required=True, help="manifest to write, as a run record")
     args = parser.parse_args()
 
-    files = views_r11(args.build) if args.release == "1.1" else views(args.build)
+    files = {"1.1": views_r11, "1.2": views_r12}.get(args.release, views)(args.build)
     missing = [source for _, source in files if not os.path.isfile(source)]
     if missing:
         for source in missing:
@@ -126,7 +142,8 @@ def main():
     # Run records, which sign-off runs rewrite, are no input of the views.
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                            capture_output=True, text=True).stdout.strip()
-    title = "handoff-1.1: views of release 1.1" if args.release == "1.1" else "handoff: views of the ECO'd design"
+    title = {"1.1": "handoff-1.1: views of release 1.1", "1.2": "handoff-1.2: views of release 1.2"}.get(
+        args.release, "handoff: views of the ECO'd design")
     lines = [
         title,
         "=" * len(title),

@@ -7,10 +7,14 @@ design = "designs/decoder_partition_r12.json"
 # The equivalence reference is release 1.1's synthesized netlist with the
 # changed cone of release 1.2's synthesis (flow/eco/reference.py); make
 # equiv-r12 proves it and the routed netlist against release 1.2's RTL.
+# The final folder can be set to the spare trial's (make eco-spare-trial).
+[vars]
+final = "build/r12/decoder_partition/final"
+
 [files]
 synth = "build/r12/decoder_partition/eco/reference.v"
-def = "build/r12/decoder_partition/final/decoder_partition.def"
-gds = "build/r12/decoder_partition/final/decoder_partition.gds"
+def = "$final/decoder_partition.def"
+gds = "$final/decoder_partition.gds"
 
 # Every cell stays where release 1.1 placed it, and only M2 to M4 with the
 # vias V1 to V3 may change. M1 is held because a jog on a cell's M1 pin

@@ -43,18 +43,49 @@ foreach item $eco_held {
 puts "eco: $held_shapes shapes held in the window $eco_window"
 
 # BRANCH NETS
-# Each runs from the M2 of the moved pin's access via to the nearest shape
-# of the net that it joins.
+# Each runs from the M2 of the moved pins' access vias to the nearest shape
+# of the net that they join.
+proc eco_end_pin {net name layer box} {
+  if {$layer eq "iterm"} {
+    set iterm [[[ord::get_db_block] findInst [lindex $box 0]] findITerm [lindex $box 1]]
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+  $bpin setPlacementStatus FIRM
+}
+
 foreach branch $eco_branches {
-  lassign $branch name net_name start_layer start_box end_layer end_box
+  lassign $branch name net_name ends target_layer target_box
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
-  foreach end {a b} layer_name [list $start_layer $end_layer] box [list $start_box $end_box] {
-    set bterm [odb::dbBTerm_create $net ${name}_$end]
-    $bterm setIoType INOUT
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
-    $bpin setPlacementStatus FIRM
+  set number 0
+  foreach end $ends {
+    eco_end_pin $net ${name}_end_$number [lindex $end 0] [lrange $end 1 end]
+    incr number
+  }
+  eco_end_pin $net ${name}_target $target_layer $target_box
+}
+
+# NEW NETS
+# A net that a spare drives keeps only its driver's pin. The pins that it
+# gains are reached at their access vias, drawn as pins on M2.
+foreach route $eco_routes {
+  lassign $route net_name driver_cell driver_pin ends
+  set net [$block findNet $net_name]
+  $net clearSpecial
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  [[$block findInst $driver_cell] findITerm $driver_pin] connect $net
+  set number 0
+  foreach end $ends {
+    eco_end_pin $net ${net_name}_end_$number [lindex $end 0] [lrange $end 1 end]
+    incr number
   }
 }
 

@@ -16,6 +16,7 @@ set tech [ord::get_db_tech]
 source $build_dir/eco/patch.tcl
 source $build_dir/eco/changed.tcl
 source flow/eco/moves.tcl
+eco_connect_spares $block $eco_spares
 eco_move_pins $block $eco_moves
 
 foreach item $eco_wires {
@@ -76,10 +77,19 @@ tee -file $final_dir/$design.timing.rpt -append -quiet {report_clock_skew -hold}
 tee -file $final_dir/$design.area.rpt -quiet {report_design_area}
 
 # CHANGED NETS
-# The worst setup and hold paths through each net whose wiring changed, at
-# each corner.
+# The worst setup and hold paths through each moved pin and each net whose
+# wiring changed, at each corner.
 set changed_report $final_dir/$design.changed.rpt
 file delete $changed_report
+foreach move $eco_moves {
+  lassign $move cell pin
+  foreach scene [sta::scenes] {
+    foreach delay {max min} {
+      tee -file $changed_report -append -quiet [list report_checks -through [get_pins $cell/$pin] \
+        -scenes [$scene name] -path_delay $delay -fields {slew capacitance fanout} -digits 1]
+    }
+  }
+}
 foreach net_name $eco_changed_nets {
   foreach scene [sta::scenes] {
     foreach delay {max min} {

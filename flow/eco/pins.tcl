@@ -9,11 +9,8 @@ set block [ord::get_db_block]
 source $::env(ECO_PATCH)
 
 source flow/eco/moves.tcl
+eco_connect_spares $block $eco_spares
 eco_move_pins $block $eco_moves
-
-if {[llength $eco_spares] > 0} {
-  error "eco: spare gates in the patch, which this stage does not connect yet"
-}
 
 write_db $eco_dir/pins.odb
 write_def $eco_dir/pins.def

@@ -7,6 +7,7 @@ import re
 import sys
 
 HELD_LAYERS = {"M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"}
+SPARE = re.compile(r"^spare_\d+_")
 BRANCH_LAYERS = ("M2", "M3", "M4")
 WINDOW_UM = 6.0
 
@@ -259,43 +260,99 @@ def plan(args):
     technology.add_def_vias(text[text.index("\nVIAS "):text.index("\nEND VIAS")])
     placed = components(text)
     patch = json.load(open(args.patch))
-    branches = []
-    cut = {}
-    for number, move in enumerate(patch["moves"]):
-        old_net, new_net = move["from"], move["to"]
-        cell, pin = move["cell"], move["pin"]
-        old_elements = parse_route(statements[old_net])
-        new_elements = parse_route(statements[new_net])
-        rects = pin_rects(technology, placed, cell, pin)
-        access = pin_access(technology, old_elements, rects)
-        if len(access) != 1:
-            raise ValueError(f"{cell}/{pin}: {len(access)} access vias on {old_net}, one expected")
+    new_nets = {spare["output"] for spare in patch["spares"]}
+    for name in new_nets:
+        if "+ ROUTED" in statements.get(name, ""):
+            raise ValueError(f"the new net {name} already has wiring")
+
+    # CUTS
+    # All pins that leave one net are cut off it together. Each keeps its
+    # access via, which moves with it to the net it joins.
+    leaving = {}
+    for move in patch["moves"]:
+        leaving.setdefault(move["from"], []).append(move)
+    cuts = {}
+    access_of = {}
+    for old_net, moves in leaving.items():
+        elements = parse_route(statements[old_net])
+        access = []
+        for move in moves:
+            found = pin_access(technology, elements, pin_rects(technology, placed, move["cell"], move["pin"]))
+            if len(found) != 1:
+                raise ValueError(f"{move['cell']}/{move['pin']}: {len(found)} access vias on {old_net}, one expected")
+            access += found
+            via = elements[found[0]]
+            access_of[(move["cell"], move["pin"])] = (via.text, [shape for shape in via.shapes(technology)
+                                                                 if shape[0] == "M2"][0])
         terminals = set()
-        for other_cell, other_pin in net_pins(statements[old_net]):
-            if (other_cell, other_pin) == (cell, pin) or other_cell == "PIN":
-                continue
-            terminals.update(pin_access(technology, old_elements, pin_rects(technology, placed, other_cell, other_pin)))
-        removed = cut_branch(technology, old_elements, access, terminals)
-        for index in sorted(removed):
-            held = old_elements[index].layers(technology) & HELD_LAYERS
-            if index not in access and held:
-                raise ValueError(f"cutting {cell}/{pin} off {old_net} would remove {', '.join(sorted(held))} "
-                                 f"({old_elements[index].text})")
-        access_via = old_elements[access[0]]
-        start = [shape for shape in access_via.shapes(technology) if shape[0] == "M2"]
-        target_index, target = nearest_shape(technology, new_elements, start[0][1])
-        branches.append({"name": f"eco_branch_{number}", "net": new_net, "old_net": old_net, "cell": cell, "pin": pin,
-                         "access": access_via.text, "start": start[0], "target": target,
-                         "target_element": new_elements[target_index].text,
-                         "cut": [old_elements[index].text for index in sorted(removed) if index not in access]})
-        cut[old_net] = cut.get(old_net, set()) | removed
-    window = branch_window(branches)
-    json.dump({"branches": branches, "window": window}, open(args.plan, "w"), indent=1)
-    write_scratch(args.scratch, technology, statements, order, branches, window)
+        for cell, pin in net_pins(statements[old_net]):
+            if cell != "PIN":
+                terminals.update(pin_access(technology, elements, pin_rects(technology, placed, cell, pin)))
+        removed = cut_branch(technology, elements, access, terminals)
+        # A spare's input lies in a packed cluster, where its old access via
+        # leaves the router no way in: that via goes too, and the router
+        # reaches the pin itself.
+        kept = [index for index, move in zip(access, moves) if not SPARE.match(move["cell"])]
+        for index in sorted(removed - set(kept)):
+            held = elements[index].layers(technology) & HELD_LAYERS
+            if held - {"M1"} or ("M1" in held and elements[index].kind != "via"):
+                raise ValueError(f"cutting {old_net} would remove {', '.join(sorted(held))} ({elements[index].text})")
+        cuts[old_net] = {"cut": [elements[index].text for index in sorted(removed - set(kept))],
+                         "kept": [elements[index].text for index in kept]}
+
+    # BRANCHES AND NEW NETS
+    # A pin that joins a routed net gets a branch from its access via to the
+    # net's nearest shape. A new net, driven by a spare, is routed from the
+    # spare's output pin to the access vias of the pins that it gains.
+    branches = []
+    routes = {}
+    for move in patch["moves"]:
+        access_text, start = access_of[(move["cell"], move["pin"])]
+        if SPARE.match(move["cell"]):
+            access_text = None
+            start = ("iterm", pin_rects(technology, placed, move["cell"], move["pin"])[0][1])
+        if move["to"] in new_nets:
+            routes.setdefault(move["to"], []).append({"old_net": move["from"], "cell": move["cell"], "pin": move["pin"],
+                                                     "access": access_text, "start": start})
+            continue
+        joining = [branch for branch in branches if branch["net"] == move["to"]]
+        end = {"old_net": move["from"], "cell": move["cell"], "pin": move["pin"], "access": access_text, "start": start}
+        if joining:
+            joining[0]["ends"].append(end)
+            continue
+        elements = parse_route(statements[move["to"]])
+        target_indexes, target = nearest_shape(technology, elements, start[1])
+        branches.append({"name": f"eco_branch_{len(branches)}", "net": move["to"], "ends": [end], "target": target,
+                         "target_elements": [elements[index].text for index in target_indexes]})
+    new_routes = []
+    for spare in patch["spares"]:
+        ends = routes.get(spare["output"], [])
+        if not ends:
+            raise ValueError(f"the new net {spare['output']} has no load")
+        pins_reached = pin_rects(technology, placed, spare["cell"], spare["output_pin"])
+        for end in ends:
+            if end["access"] is None:
+                pins_reached += pin_rects(technology, placed, end["cell"], end["pin"])
+        new_routes.append({"name": spare["output"], "net": spare["output"], "driver": [spare["cell"], spare["output_pin"]],
+                           "driver_rects": pins_reached, "ends": ends})
     for branch in branches:
-        print(f"wires: {branch['cell']}/{branch['pin']} cut off {branch['old_net']} with {len(branch['cut'])} elements, "
-              f"branch from {branch['start'][0]} {branch['start'][1]} to {branch['net']} at {branch['target'][0]} "
-              f"{branch['target'][1]}")
+        branch["driver_rects"] = [rect for end in branch["ends"] if end["access"] is None
+                                  for rect in pin_rects(technology, placed, end["cell"], end["pin"])]
+    boxes = [branch["target"][1] for branch in branches]
+    boxes += [end["start"][1] for item in branches + new_routes for end in item["ends"]]
+    boxes += [box for route in new_routes for _, box in route["driver_rects"]]
+    window = branch_window(boxes)
+    details = {"branches": branches, "routes": new_routes, "cuts": cuts, "window": window}
+    json.dump(details, open(args.plan, "w"), indent=1)
+    write_scratch(args.scratch, technology, statements, order, details)
+    for old_net, cut in sorted(cuts.items()):
+        print(f"wires: {old_net} loses {len(cut['kept'])} pins, cut with {len(cut['cut'])} elements")
+    for branch in branches:
+        for end in branch["ends"]:
+            print(f"wires: {end['cell']}/{end['pin']} joins {branch['net']} from {end['start'][0]} {end['start'][1]}")
+        print(f"wires: {branch['name']} reaches {branch['net']} at {branch['target'][0]} {branch['target'][1]}")
+    for route in new_routes:
+        print(f"wires: new net {route['net']} from {route['driver'][0]}/{route['driver'][1]} to {len(route['ends'])} pins")
     return 0
 
 
@@ -315,12 +372,34 @@ def nearest_shape(technology, elements, box):
                 best = (gap, index, (layer, other))
     if best is None:
         raise ValueError("the joining net has no wiring on M2 to M4")
-    return best[1], best[2]
+    gap, index, (layer, shape) = best
+    if elements[index].kind != "via":
+        return [index], (layer, shape)
+
+    # A via's pad alone may leave the router no access point, so the pad is
+    # joined with the longest wire of its layer that runs through it.
+    longest = None
+    for other_index, element in enumerate(elements):
+        if element.kind != "wire" or element.layer != layer:
+            continue
+        for _, other in element.shapes(technology):
+            if not touch(other, shape):
+                continue
+            union = (min(shape[0], other[0]), min(shape[1], other[1]), max(shape[2], other[2]), max(shape[3], other[3]))
+            straight = (other[1], other[3]) == (shape[1], shape[3]) or (other[0], other[2]) == (shape[0], shape[2])
+            if straight and (longest is None or area(union) > area(longest[1])):
+                longest = (other_index, union)
+    if longest is None:
+        return [index], (layer, shape)
+    return [index, longest[0]], (layer, longest[1])
 
 
-def branch_window(branches):
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def branch_window(boxes):
     margin = round(WINDOW_UM * 1000)
-    boxes = [branch["start"][1] for branch in branches] + [branch["target"][1] for branch in branches]
     return (min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
             max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin)
 
@@ -329,19 +408,27 @@ def branch_window(branches):
 # Every other net's shapes in the window become special wiring, which the
 # router leaves alone. The branch nets run between two pins drawn over the
 # shapes that they join: the access via's M2 and the joining net's nearest
-# shape, which are left out of the held shapes.
-def write_scratch(path, technology, statements, order, branches, window):
-    skipped = {(branch["old_net"], branch["access"]) for branch in branches}
-    skipped |= {(branch["net"], branch["target_element"]) for branch in branches}
-    skipped |= {(branch["old_net"], text) for branch in branches for text in branch["cut"]}
+# shape, which are left out of the held shapes. A new net runs from its
+# spare's output pin to pins drawn over the access vias that it gains.
+def write_scratch(path, technology, statements, order, details):
+    skipped = set()
+    for old_net, cut in details["cuts"].items():
+        skipped |= {(old_net, text) for text in cut["cut"] + cut["kept"]}
+    skipped |= {(branch["net"], text) for branch in details["branches"] for text in branch["target_elements"]}
+    window = details["window"]
     with open(path, "w") as out:
         out.write("# Generated by flow/eco/wires.py; not edited by hand.\n")
-        out.write("set eco_window {%d %d %d %d}\n" % window)
+        out.write("set eco_window {%d %d %d %d}\n" % tuple(window))
         out.write("set eco_branches {\n")
-        for branch in branches:
-            out.write("  {%s %s %s {%d %d %d %d} %s {%d %d %d %d}}\n" % (
-                branch["name"], branch["net"], branch["start"][0], *branch["start"][1],
-                branch["target"][0], *branch["target"][1]))
+        for branch in details["branches"]:
+            ends = " ".join(scratch_end(end) for end in branch["ends"])
+            out.write("  {%s %s {%s} %s {%d %d %d %d}}\n" % (
+                branch["name"], branch["net"], ends, branch["target"][0], *branch["target"][1]))
+        out.write("}\n")
+        out.write("set eco_routes {\n")
+        for route in details["routes"]:
+            ends = " ".join(scratch_end(end) for end in route["ends"])
+            out.write("  {%s %s %s {%s}}\n" % (route["net"], route["driver"][0], route["driver"][1], ends))
         out.write("}\n")
         out.write("set eco_held {\n")
         for name in order:
@@ -357,6 +444,12 @@ def write_scratch(path, technology, statements, order, branches, window):
         out.write("}\n")
 
 
+def scratch_end(end):
+    if end["access"] is None:
+        return "{iterm %s %s}" % (end["cell"], end["pin"])
+    return "{%s %d %d %d %d}" % (end["start"][0], *end["start"][1])
+
+
 def tcl_name(name):
     return "{" + unescape(name) + "}"
 
@@ -366,30 +459,28 @@ def splice(args):
     technology = Technology(args.lef)
     text, nets_start, nets_end, statements, order = read_def(args.def_file)
     technology.add_def_vias(text[text.index("\nVIAS "):text.index("\nEND VIAS")])
-    routed_text = open(args.routed).read()
     _, _, _, routed, _ = read_def(args.routed)
     details = json.load(open(args.plan))
     window = details["window"]
-    check_violations(args.violations, details["branches"])
+    check_violations(args.violations, details)
     changed = {}
+    for old_net, cut in details["cuts"].items():
+        changed[old_net] = remove_elements(statements[old_net], cut["cut"] + cut["kept"])
+        print(f"wires: {old_net} loses {len(cut['cut']) + len(cut['kept'])} elements: "
+              f"{summary([element for text in cut['cut'] for element in parse_route('+ ROUTED ' + text + ' ;')])}"
+              f" and {len(cut['kept'])} access vias that move with their pins")
     for branch in details["branches"]:
-        name = branch["name"]
-        if name not in routed or "+ ROUTED" not in routed[name]:
-            raise ValueError(f"{name}: the router left it unrouted")
-        added = parse_route(routed[name])
-        for element in added:
-            for layer, box in element.shapes(technology):
-                if layer in HELD_LAYERS:
-                    raise ValueError(f"{name}: the router drew on {layer} ({element.text})")
-                if not (window[0] <= box[0] and box[2] <= window[2] and window[1] <= box[1] and box[3] <= window[3]):
-                    raise ValueError(f"{name}: the route leaves the window ({element.text})")
-        old = changed.get(branch["old_net"], statements[branch["old_net"]])
-        changed[branch["old_net"]] = remove_elements(old, branch["cut"] + [branch["access"]])
+        added = routed_elements(technology, routed, branch["name"], window, branch["driver_rects"])
         new = changed.get(branch["net"], statements[branch["net"]])
-        changed[branch["net"]] = add_elements(new, [branch["access"]] + [element.text for element in added])
-        print(f"wires: {name} adds {len(added)} elements to {branch['net']}: {summary(added)}")
-        print(f"wires: {branch['old_net']} loses {len(branch['cut'])} elements at {branch['cell']}/{branch['pin']}: "
-              f"{summary([element for text in branch['cut'] for element in parse_route('+ ROUTED ' + text + ' ;')])}")
+        changed[branch["net"]] = add_elements(new, [end["access"] for end in branch["ends"] if end["access"]]
+                                              + [element.text for element in added])
+        print(f"wires: {branch['name']} adds {len(added)} elements to {branch['net']}: {summary(added)}")
+    for route in details["routes"]:
+        added = routed_elements(technology, routed, route["name"], window, route["driver_rects"])
+        new = changed.get(route["net"], statements[route["net"]])
+        changed[route["net"]] = add_elements(new, [end["access"] for end in route["ends"] if end["access"]]
+                                             + [element.text for element in added])
+        print(f"wires: new net {route['net']} gets {len(added)} elements: {summary(added)}")
     body = text[nets_start:nets_end]
     for name, statement in changed.items():
         body = body.replace(statements[name], statement, 1)
@@ -408,6 +499,29 @@ def splice(args):
     return 0
 
 
+def routed_elements(technology, routed, name, window, driver_rects):
+    """The router's wiring of a scratch net, which must stay on M2 to M4 inside the window.
+
+    The one exception is a new net's first via onto its driver's M1 pin,
+    whose lower shape lies inside that pin.
+    """
+    if name not in routed or "+ ROUTED" not in routed[name]:
+        raise ValueError(f"{name}: the router left it unrouted")
+    added = parse_route(routed[name])
+    for element in added:
+        for layer, box in element.shapes(technology):
+            on_driver = element.kind == "via" and layer in ("M1", "V1") and any(
+                pin_layer == "M1" and pin[0] <= box[0] and box[2] <= pin[2] and pin[1] <= box[1] and box[3] <= pin[3]
+                for pin_layer, pin in driver_rects)
+            if layer == "M1" and element.kind == "via" and not on_driver and driver_rects:
+                raise ValueError(f"{name}: a via's M1 shape leaves the driver's pin ({element.text})")
+            if layer in HELD_LAYERS and not on_driver:
+                raise ValueError(f"{name}: the router drew on {layer} ({element.text})")
+            if not (window[0] <= box[0] and box[2] <= window[2] and window[1] <= box[1] and box[3] <= window[3]):
+                raise ValueError(f"{name}: the route leaves the window ({element.text})")
+    return added
+
+
 def tcl_element(element):
     if element.kind == "via":
         return "via %s %d %d %s" % (element.layer, *element.points[0], element.via)
@@ -417,28 +531,37 @@ def tcl_element(element):
 
 
 # ROUTER'S VIOLATIONS
-# Held shapes may break rules at the window's edge, where they are cut off,
-# and each branch's end pin lies on the joining net's own shape, which the
-# router reads as a short. Any other violation of a branch stops the stage.
-def check_violations(path, branches):
+# Held shapes may break rules at the window's edge, where they are cut off.
+# Each branch's end pin lies on the joining net's own shape, which the router
+# reads as a short, and whose ends it reads as line ends against the shapes
+# around: those lie at the joining shape. Any other violation of a branch or
+# a new net stops the stage. Sign-off's routing check judges the result.
+JUNCTION_NM = 60
+
+
+def check_violations(path, details):
     text = open(path).read()
-    names = {branch["name"]: branch for branch in branches}
+    names = {branch["name"]: branch for branch in details["branches"]}
+    routes = {route["name"] for route in details["routes"]}
     accepted = 0
     for match in re.finditer(r"violation type: (.+)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)", text):
         kind, sources, layer = match.group(1).strip(), match.group(2).split(), match.group(7)
         nets = {source.split(":", 1)[1] for source in sources if source.startswith("net:")}
         box = [round(float(value) * 1000) for value in match.group(3, 4, 5, 6)]
+        if nets & routes:
+            raise ValueError(f"{sorted(nets & routes)[0]}: the router left {kind} on {layer} at {box} ({' '.join(sources)})")
         involved = nets & set(names)
         if not involved:
             continue
         branch = names[sorted(involved)[0]]
         target_layer, target = branch["target"]
-        if kind == "Short" and nets == {branch["name"], branch["net"]} and layer == target_layer \
-                and target[0] <= box[0] and box[2] <= target[2] and target[1] <= box[1] and box[3] <= target[3]:
+        near = (target[0] - JUNCTION_NM, target[1] - JUNCTION_NM, target[2] + JUNCTION_NM, target[3] + JUNCTION_NM)
+        inside = near[0] <= box[0] and box[2] <= near[2] and near[1] <= box[1] and box[3] <= near[3]
+        if layer == target_layer and inside and (kind != "Short" or nets == {branch["name"], branch["net"]}):
             accepted += 1
             continue
         raise ValueError(f"{branch['name']}: the router left {kind} on {layer} at {box} ({' '.join(sources)})")
-    print(f"wires: {accepted} shorts of a branch with its own net at the joining shape, as planned")
+    print(f"wires: {accepted} violations of a branch at its joining shape, as planned")
 
 
 def summary(elements):
@@ -468,6 +591,8 @@ def remove_elements(statement, texts):
 
 
 def add_elements(statement, texts):
+    if "+ ROUTED" not in statement:
+        return statement.rstrip().rstrip(";").rstrip() + "\n      + ROUTED " + "\n      NEW ".join(texts) + " ;"
     head, route = statement.split("+ ROUTED", 1)
     parts = [" ".join(part.split()) for part in re.split(r"\bNEW\b", route.rsplit(";", 1)[0])]
     return head + "+ ROUTED " + "\n      NEW ".join(parts + texts) + " ;"
