@@ -374,6 +374,12 @@ $(TOP_FINAL)/$(TOP).odb: $(call stamp,$(addprefix $(START_TOP_FINAL)/,$(START_TO
 	@mkdir -p $(@D)
 	cp $(addprefix $(START_TOP_FINAL)/,$(START_TOP_FILES)) $(@D)/
 
+# Release 1.1's netlists, DEF and GDS as rebuilt for the start, against the
+# manifest of its hand-off.
+.PHONY: check-start-rebuilt
+check-start-rebuilt:
+	$(PYTHON) flow/handoff.py --release 1.1 --build $(START_BUILD_DIR) --compare runs/handoff-1.1.rst
+
 .PHONY: eco-partition-stage
 eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb $(ECO_STAGE_DIR)/reference.v
 
@@ -691,7 +697,7 @@ ifeq ($(RELEASE),1.2)
 # Release 1.2 keeps release 1.1's floorplan, placement and chains, so their
 # checks run on release 1.1's build, and the shift runs on the changed
 # partition's routed netlist at both levels.
-OWN_CHECKS := start-floorplan-checks check-eco-budget-r12 spare-use equiv-r12 check-top-unchanged scan-partition-final scan-top-final \
+OWN_CHECKS := start-floorplan-checks check-start-rebuilt check-eco-budget-r12 spare-use equiv-r12 check-top-unchanged scan-partition-final scan-top-final \
   reset-check reset-check-two-state flat-timing report-clocks slvt-share check-targets hold-buffers
 else
 OWN_CHECKS := check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -115,15 +116,52 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# REBUILT VIEWS AGAINST A MANIFEST
+def compare(files, manifest):
+    try:
+        text = open(manifest).read()
+    except OSError as error:
+        print(f"FAIL handoff-compare: {error}")
+        return 1
+    listed = dict(re.findall(r"\* - ``([^`]+)``\n\s+- \d+\n\s+- ``([0-9a-f]{64})``", text))
+    if not listed:
+        print(f"FAIL handoff-compare: no rows read from {manifest}")
+        return 1
+    status = 0
+    compared = 0
+    for target, source in files:
+        if not target.endswith((".v", ".def", ".gds")) or not target.startswith(("partition/", "top/")):
+            continue
+        if target not in listed:
+            print(f"FAIL handoff-compare: {target} is not in {manifest}")
+            status = 1
+        elif not os.path.isfile(source):
+            print(f"FAIL handoff-compare: {source} is missing")
+            status = 1
+        elif sha256(source) != listed[target]:
+            print(f"FAIL handoff-compare: {source} differs from {target} of {manifest}")
+            status = 1
+        else:
+            print(f"equal {target}: {source}")
+            compared += 1
+    print(f"{'pass' if status == 0 else 'FAIL'} handoff-compare: {compared} netlists, DEF and GDS equal to {manifest}")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--release", choices=("1.0.1", "1.1", "1.2"), default="1.0.1")
-    parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
-    parser.add_argument("--manifest", required=True, help="manifest to write, as a run record")
+    parser.add_argument("--out", help="hand-off folder, emptied first")
+    parser.add_argument("--manifest", help="manifest to write, as a run record")
+    parser.add_argument("--compare", help="a committed manifest: compare the build's netlists, DEF and GDS with it")
     args = parser.parse_args()
 
     files = {"1.1": views_r11, "1.2": views_r12}.get(args.release, views)(args.build)
+    if args.compare:
+        return compare(files, args.compare)
+    if not args.out or not args.manifest:
+        parser.error("--out and --manifest are needed unless --compare is given")
     missing = [source for _, source in files if not os.path.isfile(source)]
     if missing:
         for source in missing:
