@@ -63,6 +63,9 @@ help:
 	@echo "make check-model     model self checks and committed cases against the model"
 	@echo "make units           unit benches of every RTL unit"
 	@echo "make bench           sign-off lock, design and bench checks at both levels"
+	@echo "make bench-omissions bench runs with skips and drops against the model, every output cycle"
+	@echo "make compare-1.1     release 1.2's bench runs on its RTL and on release 1.1's, port by port"
+	@echo "make compare-1.0.1   release 1.1's bench runs on its RTL and on release 1.0.1's, port by port"
 	@echo "make place-partition synthesis, floorplan and placement of the partition"
 	@echo "make place-top       the same for the top, on the partition's abstract"
 	@echo "make mutants         mutants of the whole RTL against the bench"
@@ -117,7 +120,7 @@ OMISSION_TESTS := workload errors align overload reset_core reset_both reset_tra
 OMISSION_EXPECTED := overload
 OMISSION_RUN_LIMIT_S ?= 300
 # Release 1.1 carries the late change, so it runs the ECO's cases, and
-# release 1.2 runs its own.
+# release 1.2 runs its own. The model takes the release's decoding radii.
 OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)$(if $(filter 1.2,$(RELEASE)),+cases=tests/cases/r12)
 
 .PHONY: bench-omissions
@@ -135,7 +138,7 @@ bench-omissions:
 	  else \
 	    echo "bench $$test: exit $$sim_status, no BENCH PASS (see $$run.log)"; status=1; \
 	  fi; \
-	  $(PYTHON) model/compare_omissions.py --name $$test --stream $$run.stream --omissions $$run.omissions $$expect \
+	  $(PYTHON) model/compare_omissions.py --name $$test --release $(RELEASE) --stream $$run.stream --omissions $$run.omissions $$expect \
 	    > $$run.compare 2>&1 || status=1; \
 	  cat $$run.compare; \
 	done; exit $$status
@@ -144,7 +147,8 @@ bench-omissions:
 # Every bench run of the ECO and release 1.1 configurations, once on release
 # 1.1's RTL and once on release 1.0.1's RTL with its late change. Each run
 # writes the stream of the output ports and the omission log, cycle by
-# cycle, and the two must be equal byte for byte.
+# cycle, and the two must be equal byte for byte. Release 1.1's RTL is named
+# by its own design, whichever release is built.
 COMPARE_DIR := $(BUILD_DIR)/compare_1.0.1
 COMPARE_TESTS := workload errors align overload reset_core reset_both reset_transfer \
   four_in_pass_one,four_in_pass_two,three_in_final_pass four_in_final_pass rejected_then_crossing \
@@ -154,7 +158,7 @@ COMPARE_TESTS := workload errors align overload reset_core reset_both reset_tran
 compare-1.0.1: $(ECO_BUILD_DIR)/rtl/patched
 	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/new $(COMPARE_DIR)/old
 	@bench='sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v tb/staircase_tb.sv tb/omission_monitor.sv'; \
-	printf '%s\n' $(TOP_RTL) $$bench > $(COMPARE_DIR)/new/files.f; \
+	printf '%s\n' $(call design_files,designs/$(TOP)_r11.json) $$bench > $(COMPARE_DIR)/new/files.f; \
 	printf '%s\n' $(patsubst rtl/%,$(ECO_BUILD_DIR)/rtl/%,$(call design_files,designs/$(TOP).json)) $$bench > $(COMPARE_DIR)/old/files.f
 	@status=0; for test in $(COMPARE_TESTS); do \
 	  for side in new old; do \
@@ -171,6 +175,59 @@ compare-1.0.1: $(ECO_BUILD_DIR)/rtl/patched
 	    echo "compare $$test: DIFFERENT or empty (cmp $$new.stream $$old.stream)"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# PORT-EXACT COMPARISON WITH RELEASE 1.1
+# Every bench run of release 1.2's top configuration, with its own plusargs,
+# once on release 1.2's RTL and once on release 1.1's. The two releases part
+# only at a decode of pass 2 that locates four errors. The model counts these
+# in the pass_two_rejections of each case that release 1.2's run loads. A run
+# without any must give equal streams and omission logs, byte for byte. A run
+# with some must differ, and release 1.1's run may fail its bench there,
+# because the cases expect release 1.2's rule.
+COMPARE_R11_DIR := $(BUILD_DIR)/compare_1.1
+COMPARE_R11_CASES := tests/cases/r12
+COMPARE_R11_RUNS = $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(TOP)_r12.json | tr ' ' '~')
+
+.PHONY: compare-1.1
+compare-1.1:
+	@rm -rf $(COMPARE_R11_DIR) && mkdir -p $(COMPARE_R11_DIR)/new $(COMPARE_R11_DIR)/old
+	@bench='sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v tb/staircase_tb.sv tb/omission_monitor.sv'; \
+	printf '%s\n' $(call design_files,designs/$(TOP)_r12.json) $$bench > $(COMPARE_R11_DIR)/new/files.f; \
+	printf '%s\n' $(call design_files,designs/$(TOP)_r11.json) $$bench > $(COMPARE_R11_DIR)/old/files.f
+	@status=0; runs=0; for run_args in $(COMPARE_R11_RUNS); do \
+	  args=$$(echo $$run_args | tr '~' ' '); test=$$(echo "$$args" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+	  case " $$args " in *" +cases=$(COMPARE_R11_CASES) "*) ;; *) echo "compare $$test: not run on $(COMPARE_R11_CASES)"; status=1; continue;; esac; \
+	  runs=$$((runs + 1)); \
+	  for side in new old; do \
+	    run=$(COMPARE_R11_DIR)/$$side/$$test; \
+	    timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(COMPARE_R11_DIR)/$$side/files.f --top staircase_tb $$args +period_ns=1.0 \
+	      +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1 \
+	      && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log \
+	      && echo PASS > $$run.verdict || echo FAIL > $$run.verdict; \
+	  done; \
+	  new=$(COMPARE_R11_DIR)/new/$$test; old=$(COMPARE_R11_DIR)/old/$$test; \
+	  if [ "$$(cat $$new.verdict)" != PASS ]; then echo "compare $$test: release 1.2's run failed (see $$new.log)"; status=1; continue; fi; \
+	  cases=$$(sed -n 's/^case \([a-z0-9_]*\): [0-9]* input lines.*/\1/p' $$new.log | sort -u); fours=0; \
+	  for name in $$cases; do \
+	    count=$$(sed -n 's/^pass_two_rejections \([0-9]*\)$$/\1/p' $(COMPARE_R11_CASES)/$$name/info.txt 2>/dev/null); \
+	    if [ -z "$$count" ]; then echo "compare $$test: case $$name states no pass_two_rejections"; status=1; count=0; fi; \
+	    fours=$$((fours + count)); \
+	  done; \
+	  stream=differs; [ -s $$new.stream ] && cmp -s $$new.stream $$old.stream && stream=equal; \
+	  omissions=differs; [ -s $$new.omissions ] && cmp -s $$new.omissions $$old.omissions && omissions=equal; \
+	  same=no; [ $$stream = equal ] && [ $$omissions = equal ] && same=yes; \
+	  parts="stream $$stream, omission log $$omissions"; \
+	  if [ $$fours -eq 0 ] && [ $$same = yes ] && [ "$$(cat $$old.verdict)" = PASS ]; then \
+	    echo "compare $$test: equal, $$(wc -l < $$new.stream) stream lines, $$(wc -l < $$new.omissions) omission lines"; \
+	  elif [ $$fours -eq 0 ]; then \
+	    echo "compare $$test: DIFFERENT where the model has no pass 2 decode of four errors ($$parts, release 1.1's bench $$(cat $$old.verdict))"; status=1; \
+	  elif [ $$same = no ]; then \
+	    echo "compare $$test: differs as expected, $$fours pass 2 decodes of four errors ($$parts, release 1.1's bench $$(cat $$old.verdict))"; \
+	  else \
+	    echo "compare $$test: EQUAL where the model rejects $$fours pass 2 decodes of four errors"; status=1; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "compare: no bench run found in designs/$(TOP)_r12.json"; status=1; fi; exit $$status
 
 # Mutants are drawn over every module of the top's RTL, the partition's
 # included, so one run at the top covers both levels.

@@ -68,8 +68,8 @@
       "+test=reset_core +cases=tests/cases/r12",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +cases=tests/cases/r12",
       "+test=reset_transfer +cases=tests/cases/r12",
-      "+test=four_in_pass_one,four_in_pass_two,three_in_final_pass +cases=tests/cases/r12",
-      "+test=four_in_final_pass +cases=tests/cases/r12",
+      "+test=four_in_pass_one,rejected_in_pass_two,three_in_final_pass +cases=tests/cases/r12",
+      "+test=four_in_final_pass,marker_at_clear +cases=tests/cases/r12",
       "+test=rejected_then_crossing +cases=tests/cases/r12",
       "+test=five_seen_as_four +cases=tests/cases/r12",
       "+test=rejected_last_read,rejected_burst,final_pass_cutoff +cases=tests/cases/r12"

@@ -62,10 +62,56 @@ the 192 valid exponents 0 to 191. The decode:
   differ;
 * otherwise applies one correction for each root, with the Forney value.
 
-A decode is applied or rejected as a whole. The late change (the window's
-final pass rejects a decode that locates more than three errors) is not part
-of the frozen design and is described in "Late change: final-pass
-rejection".
+A decode is applied or rejected as a whole. Each pass also has a decoding
+radius, and a decode that locates more errors than the radius of its pass is
+rejected. A rejected decode is a failed decode in every respect. It sends no
+message and makes no own update, the end-of-pass marker of a pass's last read
+is still sent, and it counts once in ``FAILED``.
+
+.. list-table:: Decoding radius of each pass
+   :header-rows: 1
+
+   * - RTL
+     - pass 1 (N)
+     - pass 2 (O)
+     - pass 3 (M)
+     - pass 4 (O)
+   * - release 1.0.1 as frozen
+     - 4
+     - 4
+     - 4
+     - 4
+   * - release 1.0.1 with the late change, release 1.1
+     - 4
+     - 4
+     - 4
+     - 3
+   * - release 1.2
+     - 4
+     - 3
+     - 4
+     - 3
+
+The late change of release 1.0 is described in "Late change: final-pass
+rejection". Release 1.2 takes radius three on both decodes of pair O, which
+are the pair's last two. After pass 2 only pass 4 can undo a wrong
+correction, and after pass 4 nothing can, because block ``P-4`` then leaves.
+A word beyond the radius is miscorrected when it falls into the decoding
+sphere of another codeword. For this code the share of such words is about
+the volume of a sphere of radius t over 256^8, that is the sum of
+C(192, i) 255^i for i up to t, divided by 256^8. It is 1.3 x 10^-2 at radius
+four and 1.0 x 10^-6 at radius three, about four orders of magnitude fewer.
+Passes 1 and 3 keep radius four, because at least two more decodes of their
+pair follow them.
+
+In the apply decision of the correction unit, release 1.1's term
+``(in_token.pass == 2'd3) & (in_degree > 3'd3)`` becomes
+``in_token.pass[0] & (in_degree > 3'd3)``, which holds for the pass fields 1
+and 3, passes 2 and 4. The schedule, the message timing, the output delay and
+the 384 decodes a block period stay as they are. Note that a rejection in
+pass 2 leaves the errors that it would have corrected in the crossing
+codewords of pair M, so pass 3 decodes them differently and the counters move
+by more than one count.
 
 Partitioning
 ------------

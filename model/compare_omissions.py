@@ -189,7 +189,7 @@ def byte_differences(place, seen, wanted):
 
 # COMPARISON
 
-def compare_segment(number, segment, samples, report):
+def compare_segment(number, segment, samples, report, radii):
     inputs = []
     seen = []
     for offset, cycle in enumerate(range(segment.first, segment.last)):
@@ -200,16 +200,16 @@ def compare_segment(number, segment, samples, report):
         seen.append(word_out)
     length = len(segment)
 
-    nominal = sc.StaircaseModel()
+    nominal = sc.StaircaseModel(radii=radii)
     nominal_out = sc.run(inputs, length, nominal)
     grid_starts = nominal.grid_starts
 
     skips = [model_skip(grid_starts, event["cycle"] - segment.first, event) for event in segment.skips]
     drops = [model_drop(grid_starts, event["cycle"] - segment.first, event) for event in segment.drops]
     omissions = sc.Omissions(skips, drops)
-    model = sc.StaircaseModel(omissions=omissions)
+    model = sc.StaircaseModel(omissions=omissions, radii=radii)
     wanted = sc.run(inputs, length, model)
-    skipped_only = sc.run(inputs, length, sc.StaircaseModel(omissions=sc.Omissions(skips)))
+    skipped_only = sc.run(inputs, length, sc.StaircaseModel(omissions=sc.Omissions(skips), radii=radii))
 
     problems = []
 
@@ -308,7 +308,7 @@ def compare_segment(number, segment, samples, report):
     return problems, blocks_out
 
 
-def compare_run(stream_path, omission_path, expect_omissions):
+def compare_run(stream_path, omission_path, expect_omissions, radii):
     samples = read_stream(stream_path)
     events = read_omissions(omission_path)
     segments = find_segments(samples)
@@ -334,7 +334,7 @@ def compare_run(stream_path, omission_path, expect_omissions):
     problems = []
     blocks = 0
     for number, segment in enumerate(segments, 1):
-        found, blocks_out = compare_segment(number, segment, samples, report)
+        found, blocks_out = compare_segment(number, segment, samples, report, radii)
         problems += ["segment %d: %s" % (number, problem) for problem in found]
         blocks += blocks_out
     skips = sum(len(segment.skips) for segment in segments)
@@ -351,11 +351,14 @@ def main():
     parser.add_argument("--name", default="run", help="name of the run in the verdict")
     parser.add_argument("--expect-omissions", action="store_true",
                         help="fail unless the run has at least one skip or drop")
+    parser.add_argument("--release", choices=sorted(sc.RADII), default="1.0.1",
+                        help="release whose decoding radii the model takes")
     arguments = parser.parse_args()
 
     try:
         report, problems, (segments, blocks, skips, drops) = compare_run(arguments.stream, arguments.omissions,
-                                                                        arguments.expect_omissions)
+                                                                        arguments.expect_omissions,
+                                                                        sc.RADII[arguments.release])
     except (OSError, LogError, ValueError) as error:
         print("omissions %s: FAIL, %s" % (arguments.name, error))
         return 1

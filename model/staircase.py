@@ -27,6 +27,10 @@ APPLIED = "applied"
 REJECTED = "rejected"
 FINAL_PASS = 4
 
+# Decoding radius of passes 1 to 4 in each release. Release 1.0.1 has its
+# late change only as a patch, and its RTL decodes to radius four throughout.
+RADII = {"1.0.1": (4, 4, 4, 4), "1.1": (4, 4, 4, 3), "1.2": (4, 3, 4, 3)}
+
 # FIELD
 
 EXP = [0] * 512
@@ -271,14 +275,20 @@ class Omissions:
 # syndrome messages do in the design, and only the block that leaves keeps
 # the byte uncorrected.
 #
-# With reject_final_four, the final pass rejects a decode that locates four
-# errors. It changes nothing and counts as failed, and "rejected" counts it
-# once more on its own, for the cases' notes; the design has no such counter.
+# A decode that locates more errors than the radius of its pass is rejected.
+# It changes nothing and counts as failed, and "rejected" counts it once more
+# on its own, for the cases' notes; the design has no such counter. Without
+# radii, reject_final_four picks release 1.1's (the late change) or release
+# 1.0.1's RTL.
 class StaircaseModel:
-    def __init__(self, trace=None, omissions=None, reject_final_four=False):
+    def __init__(self, trace=None, omissions=None, reject_final_four=False, radii=None):
         self.trace = trace
         self.omissions = omissions
-        self.reject_final_four = reject_final_four
+        if radii is None:
+            radii = RADII["1.1"] if reject_final_four else RADII["1.0.1"]
+        if len(radii) != FINAL_PASS or not all(0 < radius <= CAPABILITY for radius in radii):
+            raise ValueError("radii are four numbers from 1 to %d, one a pass, not %s" % (CAPABILITY, radii))
+        self.radii = tuple(radii)
         self.time = 0
         self.grid_start = None
         self.grid_starts = []
@@ -383,8 +393,7 @@ class StaircaseModel:
                 continue
             status, corrections = decode(syndromes(codeword(older, newer, index)))
             self.counters["decoded"] += 1
-            if (self.reject_final_four and status == APPLIED and pass_number == FINAL_PASS
-                    and len(corrections) == CAPABILITY):
+            if status == APPLIED and len(corrections) > self.radii[pass_number - 1]:
                 status = REJECTED
             if status == REJECTED:
                 self.counters["failed"] += 1

@@ -187,8 +187,44 @@ def check_final_pass_rejection():
             assert model.blocks[1][5] == (received if rejected else blocks)[1][5], case
 
 
+def check_pass_radii():
+    blocks = clean_blocks(2, 9)
+    generator = random.Random(11)
+    received = [sc.copy_block(block) for block in blocks]
+    counts = {5: 4, 8: 3, 13: 2}
+    for row, count in counts.items():
+        for column in sorted(generator.sample(range(sc.SIZE), count)):
+            received[1][row][column] ^= generator.randrange(1, 256)
+
+    # each release's radii, and the late change's flag, pass by pass
+    cases = [(release, {"radii": radii}) for release, radii in sorted(sc.RADII.items())]
+    cases.append(("1.1", {"reject_final_four": True}))
+    for release, option in cases:
+        for pass_number in range(1, 5):
+            trace = []
+            model = sc.StaircaseModel(trace, **option)
+            model.blocks = {0: sc.copy_block(received[0]), 1: sc.copy_block(received[1])}
+            model._decode_pair(1, pass_number, 0)
+            radius = sc.RADII[release][pass_number - 1]
+            case = "release %s %s, pass %d" % (release, option, pass_number)
+            statuses = {index: status for _, _, _, index, status, _ in trace}
+            expected = {row: sc.REJECTED if count > radius else sc.APPLIED for row, count in counts.items()}
+            assert statuses == expected, case
+            rejected = sum(1 for count in counts.values() if count > radius)
+            assert model.counters["rejected"] == model.counters["failed"] == rejected, case
+            for row, count in counts.items():
+                assert model.blocks[1][row] == (received if count > radius else blocks)[1][row], case
+
+    for radii in ((4, 3, 4), (4, 3, 4, 5), (0, 4, 4, 4)):
+        try:
+            sc.StaircaseModel(radii=radii)
+        except ValueError:
+            continue
+        raise AssertionError("radii %s accepted" % (radii,))
+
+
 CHECKS = (check_encoder, check_decode_exact, check_beyond_capability, check_period_loop, check_alignment,
-          check_write_backs, check_final_pass_rejection)
+          check_write_backs, check_final_pass_rejection, check_pass_radii)
 
 
 def main():

@@ -78,3 +78,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r12_cutoff_marker_on_rejection.patch"
 fails = "bench"
+
+# Release 1.2's own: the rule in the wrong passes or at the wrong count, and
+# the receive queue's survivor of release 1.1's mutant draws.
+[[fault]]
+patch = "tests/faults/r12_pass_four_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r12_radius_three_in_pass_three.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r12_final_pass_rejects_three.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/marker_offered_as_message.patch"
+fails = "bench"

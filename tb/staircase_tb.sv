@@ -70,11 +70,12 @@ module staircase_tb;
   string test_names [7] = '{"workload", "errors", "align", "overload", "reset_core", "reset_both",
                             "reset_transfer"};
 
-  // Directed cases of the late change. One run takes one or more, joined by commas, each after a
-  // core reset of its own.
-  string directed_names [9] = '{"four_in_pass_one", "four_in_pass_two", "three_in_final_pass",
-                                "four_in_final_pass", "rejected_then_crossing", "five_seen_as_four",
-                                "rejected_last_read", "rejected_burst", "final_pass_cutoff"};
+  // Directed cases of the late change and of release 1.2. One run takes one or more, joined by
+  // commas, each after a core reset of its own.
+  string directed_names [11] = '{"four_in_pass_one", "four_in_pass_two", "three_in_final_pass",
+                                 "four_in_final_pass", "rejected_then_crossing", "five_seen_as_four",
+                                 "rejected_last_read", "rejected_burst", "final_pass_cutoff",
+                                 "rejected_in_pass_two", "marker_at_clear"};
 
   // DESIGN PORTS
   logic         clk = 1'b0;

@@ -17,15 +17,17 @@ step() {
   fi
 }
 
-# Release 1.1's configurations. Release 1.0.1's sources, rules and layouts
-# are unchanged and signed off (make RELEASE=1.0.1 signoff), so its own
-# bench, mutant and layout steps no longer run here.
+# The default release's configurations, and the port comparisons of releases
+# 1.2 and 1.1 with the release before. Release 1.0.1's sources, rules and
+# layouts are unchanged and signed off (make RELEASE=1.0.1 signoff), so its
+# own bench, mutant and layout steps no longer run here.
 simulation() {
   step model make check-model
   step units make units
   step bench-partition make bench-partition
   step bench-top make bench-top
   step bench-omissions make bench-omissions
+  step compare-1.1 make compare-1.1
   step compare-1.0.1 make compare-1.0.1
   step coverage make coverage
 }
@@ -59,4 +61,4 @@ cat build/ci.group.simulation build/ci.group.mutants build/ci.group.layout
 passed=$(cat build/ci.group.* | grep -c '^PASS ')
 failed=$(cat build/ci.group.* | grep -c '^FAIL ')
 echo "ci: ${passed} passed, ${failed} failed, $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
