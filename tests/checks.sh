@@ -17,10 +17,11 @@ step() {
   fi
 }
 
-# The default release's configurations, and the port comparisons of releases
-# 1.2 and 1.1 with the release before. Release 1.0.1's sources, rules and
-# layouts are unchanged and signed off (make RELEASE=1.0.1 signoff), so its
-# own bench, mutant and layout steps no longer run here.
+# Release 1.2's configurations, the port comparisons of releases 1.2 and 1.1
+# with the release before, and the benches of releases 1.1 and 1.0.1, which
+# share the testbench and the model. Release 1.0.1's mutant and layout steps
+# no longer run here: its sources and layouts are unchanged and signed off
+# (make RELEASE=1.0.1 signoff).
 simulation() {
   step model make check-model
   step units make units
@@ -30,22 +31,27 @@ simulation() {
   step compare-1.1 make compare-1.1
   step compare-1.0.1 make compare-1.0.1
   step coverage make coverage
+  step bench-1.1 make RELEASE=1.1 bench
+  step bench-1.0.1 make RELEASE=1.0.1 bench
 }
 
 mutants() {
   step mutants make mutants
 }
 
-# The reset runs and the early top read the synthesized netlists, so they
-# follow the placement that builds them.
+# Release 1.2 is a metal-only change of release 1.1's routed partition, so
+# its layout stage needs that database and runs in make signoff. Here the
+# partition runs release 1.1's flow through placement, which is release
+# 1.2's start. The reset runs read release 1.2's synthesized netlists, and
+# the early top reads release 1.1's, so they follow the placement.
 layout() {
-  step place-partition make place-partition check-partition-floorplan
-  step scan-partition make scan-partition
+  step place-partition make RELEASE=1.1 place-partition check-partition-floorplan
+  step scan-partition make RELEASE=1.1 scan-partition
   step reset make reset-check
   step reset-two-state make reset-check-two-state
-  step equivalence make equiv-partition-placed
-  step early-partition make early-partition
-  step early-top make early-top
+  step equivalence make RELEASE=1.1 equiv-partition-placed
+  step early-partition make RELEASE=1.1 early-partition
+  step early-top make RELEASE=1.1 early-top
 }
 
 # GROUPS SIDE BY SIDE
@@ -61,4 +67,4 @@ cat build/ci.group.simulation build/ci.group.mutants build/ci.group.layout
 passed=$(cat build/ci.group.* | grep -c '^PASS ')
 failed=$(cat build/ci.group.* | grep -c '^FAIL ')
 echo "ci: ${passed} passed, ${failed} failed, $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
