@@ -309,7 +309,7 @@ $(PART_FINAL)/$(PARTITION).gds: $(PART_FINAL)/$(PARTITION).def $(call stamp,flow
 
 .PHONY: final-partition signoff-partition-route
 final-partition: $(foreach c,slow typical fast,$(PART_FINAL)/$(PARTITION)_$(c).lib) $(PART_FINAL)/$(PARTITION).lef $(PART_FINAL)/$(PARTITION).gds \
-  $(if $(filter 1.2,$(RELEASE)),$(PART_DIR)/eco/reference.v)
+  $(if $(filter 1.2,$(RELEASE)),$(PART_DIR)/eco/reference.v $(PART_FINAL)/$(PARTITION).start_paths.rpt)
 
 signoff-partition-route: final-partition
 	$(SIGNOFF) run signoff/$(PART_CONFIG).toml -j 8 --only slack,electrical,clocks,placement,routing --out $(BUILD_DIR)/signoff/$(PART_CONFIG).route
@@ -424,6 +424,11 @@ $(ECO_STAGE_DIR)/route.def: $(ECO_STAGE_DIR)/branches.def
 $(PART_FINAL)/$(PARTITION).odb: $(ECO_STAGE_DIR)/route.def $(call stamp,flow/eco/final.tcl flow/eco/moves.tcl)
 	FROZEN_DIR=$(START_PART_FINAL) $(PNR) flow/eco/final.tcl
 	$(PYTHON) flow/eco/wires.py compare $(ECO_STAGE_DIR)/route.def $(@D)/$(PARTITION).def
+
+# The same paths in the start database, for the record of the change.
+$(PART_FINAL)/$(PARTITION).start_paths.rpt: $(PART_FINAL)/$(PARTITION).odb $(call stamp,flow/eco/start_paths.tcl)
+	FROZEN_DIR=$(START_PART_FINAL) $(PNR) flow/eco/start_paths.tcl > $(ECO_STAGE_DIR)/start_paths.log 2>&1 \
+	  || { tail -n 20 $(ECO_STAGE_DIR)/start_paths.log; exit 1; }
 
 # The top's own layout, the files that its views and flat timing read.
 START_TOP_FILES := $(addprefix $(TOP).,odb def v sdc) $(foreach c,slow typical fast,$(TOP)_$(c).spef)

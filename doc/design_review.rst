@@ -312,3 +312,53 @@ gated clock held. The plan was corrected for each finding below.
      - ``make equiv-against-1.0.1`` at step 1; ``equiv-partition`` and
        ``equiv-partition-placed`` with gates as enables at step 4 (run
        ``recovery-1``)
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (*Release 1.2: radius three on the leaving pair,
+as a metal-only change*) was reviewed for failures in ordinary operation,
+at limits and mode changes, and against the budgets. The plan was
+corrected for both findings below. Used spares carry dont_touch, spare
+outputs have no wiring, and the top's frozen start is its final, filled
+database; the metal-only stage handles all three (*Release 1.2: radius
+three on the leaving pair*, section "The metal-only stage").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A spare input connected with every other net held gets a short M1
+       jog on its M1 pin, which breaks the kit's rule that V0 be as wide
+       as M1. A net that gains a load may carry M5 wiring, and destroying
+       and routing it again on the lower layers, as the late change's ECO
+       did, removes its V4 and M5 shapes.
+     - major
+     - The change is routed on M2 to M4 only, with M1, V4, M5, V5 and M6
+       held. A changed net keeps its wiring and gains branches, and the
+       stage stops where a cut would remove a V4 to M6 shape.
+     - ``[frozen]`` with layers M1, V4, M5, V5 and M6 in the sign-off run
+       of ``decoder_partition_r12``; the wiring tool's refusal of any new
+       M1 shape and its layer summary; the kit's DRC of the merged top GDS
+       in the sign-off run of ``staircase_decoder_r12`` (runs ``eco-2`` and
+       ``signoff-release-7``)
+   * - C2
+     - The directed case that pins a four-symbol correction applied in
+       pass 2 cannot be generated with radii 4, 3, 4, 3, and no other case
+       has a four-error decode in pass 2, so a mutant or fault restoring
+       ``pass == 2'd3`` would pass the bench.
+     - major
+     - The testbench is not locked for release 1.2. ``rejected_in_pass_two``
+       has its pass-2 four-error decode rejected, with the crossing
+       codewords of pass 3 decoding differently, and four-error decodes
+       applied in passes 1 and 3 stay in the set.
+     - release 1.2's cases written by the model (``make check-model``);
+       the bench on the RTL and, in sign-off's gate-level runs, on the
+       changed netlist; the fault ``r12_pass_four_only`` failing the bench;
+       ``make compare-1.1`` (run ``signoff-release-7``)

@@ -11,7 +11,7 @@ counters, cycle for cycle (``make compare-1.0.1``), and the bench figures
 are those of release 1.0.1 (384 decodes a block period, latency 2,889,
 write-back queue high-water mark 24). The late change stands in the RTL.
 The figures come from run ``signoff-release-6`` (``make signoff`` on a
-clean checkout of commit ``ce90afc``), whose record gives every verdict.
+clean checkout of commit ``15de398``), whose record gives every verdict.
 
 What changed (*Release 1.1: the recovered partition*):
 
