@@ -445,6 +445,20 @@ check-start-rebuilt:
 .PHONY: eco-partition-stage
 eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb $(ECO_STAGE_DIR)/reference.v
 
+# Pictures of the change's area in the start and final layouts, with the
+# changed nets highlighted, written to doc/images/r12.
+.PHONY: picture-change
+picture-change: $(PART_FINAL)/$(PARTITION).odb
+	@mkdir -p doc/images/r12
+	@nets=$$(sed -n 's/^set eco_changed_nets {\(.*\)}$$/\1/p' $(ECO_STAGE_DIR)/changed.tcl | tr -d '{}'); \
+	cell=$$(sed -n '/^set eco_moves {/{n;p;}' $(ECO_STAGE_DIR)/patch.tcl | tr -d '{}' | awk '{print $$1}'); \
+	for which in start final; do \
+	  def=$$([ $$which = start ] && echo $(START_PART_FINAL) || echo $(PART_FINAL))/$(PARTITION).def; \
+	  PICTURE_DEF=$$def PICTURE_NETS="$$nets" PICTURE_CELL=$$cell PICTURE_OUT=doc/images/r12/change_$$which.png \
+	    $(PICTURE) flow/eco/picture.tcl > $(ECO_STAGE_DIR)/picture_$$which.log 2>&1 \
+	    || { tail -n 5 $(ECO_STAGE_DIR)/picture_$$which.log; exit 1; }; \
+	done; echo "picture-change: doc/images/r12/change_start.png, change_final.png"
+
 # SPARE TRIAL
 # The same change made from spare gates alone, with the pin moves left out,
 # in a folder of its own. It is not the release: it tries the spare map, the
