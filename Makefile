@@ -445,6 +445,13 @@ check-start-rebuilt:
 .PHONY: eco-partition-stage
 eco-partition-stage: $(PART_FINAL)/$(PARTITION).odb $(ECO_STAGE_DIR)/reference.v
 
+# Masks that the change touches, by an XOR of each layer of the two GDS files.
+ECO_ALLOWED_MASKS := M2 M3 M4 V1 V2 V3
+.PHONY: check-masks
+check-masks: $(PART_FINAL)/$(PARTITION).gds
+	$(PYTHON_EXE) flow/eco/mask_diff.py --start $(START_PART_FINAL)/$(PARTITION).gds --final $< \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt --allowed $(ECO_ALLOWED_MASKS)
+
 # Pictures of the change's area in the start and final layouts, with the
 # changed nets highlighted, written to doc/images/r12.
 .PHONY: picture-change
@@ -773,7 +780,7 @@ ifeq ($(RELEASE),1.2)
 # Release 1.2 keeps release 1.1's floorplan, placement and chains, so their
 # checks run on release 1.1's build, and the shift runs on the changed
 # partition's routed netlist at both levels.
-OWN_CHECKS := start-floorplan-checks check-start-rebuilt check-eco-budget-r12 spare-use equiv-r12 check-top-unchanged scan-partition-final scan-top-final \
+OWN_CHECKS := start-floorplan-checks check-start-rebuilt check-eco-budget-r12 spare-use check-masks equiv-r12 check-top-unchanged scan-partition-final scan-top-final \
   reset-check reset-check-two-state flat-timing report-clocks slvt-share check-targets hold-buffers
 else
 OWN_CHECKS := check-partition-floorplan check-top-floorplan scan-partition scan-top reset-check flat-timing \
