@@ -110,13 +110,14 @@ A trial with spares
 ``make eco-spare-trial`` makes the same change from spares alone, with the
 pin moves left out, in a folder of its own. It is not the release. The map
 gave 11 spare gates in three clusters (two INV, three AOI21, two XOR2, two
-NOR2, two NAND2), the router drew them in one pass, timing held, and
-sign-off proved the result equal to the reference. It also showed what a
-spare change costs under the held layers: a spare's output has no wiring,
-so it needs a new V1 via, and the access vias of packed spare inputs leave
-the router no way in, so they are drawn again. Sign-off's frozen check
-counts each such via as an M1 change (20 of them), and the cut of the old
-D net left one M2 pad under the minimum area (run ``eco-2``). A release
-that needs spares must free M1 for vias on spare pins, as the release plan
-allows after three attempts, and keep a stub on a net whose last load
-leaves.
+NOR2, two NAND2), 24 pin moves and 11 new nets, with about 100 um of new
+wire on M3 and 180 um on M4. The router drew them, timing held (setup +53.4
+ps at SS, hold +10.0 ps at FF, as before), and sign-off passed its routing
+and slack checks and proved the result equal to the reference. Its frozen
+check failed on M1 alone, and that is the cost of a spare change under the
+held layers: a spare's output has no wiring, so it needs a new V1 via, and
+the tie's access vias on packed spare inputs leave the router no way in,
+so they are drawn again. Sign-off counts each such via's M1 pad as an M1
+change (20 of them, run ``eco-2``). A release that needs spares must free
+M1 for vias on spare pins, as the release plan allows after three attempts
+with the layers held.
