@@ -7,6 +7,38 @@ behaviour at the ports and the register map are given in the interface notes
 (*Staircase FEC decoder interface*). These notes cover what the chip needs to
 place, power, time and test the block.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one decoding rule inside the partition, in metal only
+(*Release 1.2: radius three on the leaving pair*). What the chip sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - against release 1.1
+   * - function
+     - a decode of pass 2 that locates four errors is rejected, as one of
+       pass 4 already was; it counts in ``FAILED`` and sends no correction.
+       Ports, register map, latency (2,889 cycles) and decode rate do not
+       change
+   * - partition abstract and timing views
+     - equal under ``cmp``: no path through a partition port changes
+   * - top's DEF, netlist, abstract and timing views
+     - equal under ``cmp``: the top's own layout is release 1.1's
+   * - partition GDS
+     - M2, V2, M3, V3 and M4 change inside each partition, at one cell;
+       every other layer, the base layers and M1 are release 1.1's
+   * - top GDS
+     - release 1.1's top with release 1.2's partition merged in
+   * - power, IR drop, clocks, scan chains
+     - as release 1.1 (run ``signoff-release-7``)
+
+``make handoff`` collects release 1.2's views from ``build/r12``, with the
+metal-only stage's scripts, patch and spliced DEF (run ``handoff-1.2``).
+``make RELEASE=1.1 handoff`` collects release 1.1's from ``build/r11``.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,36 @@
 Staircase FEC decoder release notes
 ===================================
 
+Release 1.2
+-----------
+
+Release 1.2 rejects a decode that locates four errors in pass 2 as well as
+in pass 4, so both decodes of the leaving pair have radius three. It is a
+metal-only change of release 1.1's routed partition: no cell is added,
+removed, resized or moved, no spare is used, and one input pin of one gate
+moves to another net, which changes M2, V2, M3, V3 and M4 inside each
+partition. The top's own layout is release 1.1's. The bench figures stay
+(384 decodes a block period, latency 2,889, write-back queue high-water
+mark 24), and every bench run gives release 1.1's output stream and
+omission log except the one whose cases hold a four-error decode in pass 2
+(``make compare-1.1``). The figures come from run ``signoff-release-7``.
+
+What changed (*Release 1.2: radius three on the leaving pair*):
+
+* the decoding rule, in the specification, the RTL and the model;
+* release 1.2's cases, with a rejected four-error decode in pass 2 and a
+  case for the receive-queue mutant that survived release 1.1's draws;
+* four new deliberate faults of the rule and the receive queue;
+* the metal-only stage: pin moves or spare gates from the changed cones,
+  cuts and branches on M2 to M4 with every other shape held, spliced into
+  release 1.1's database;
+* own checks of the change: the touched cells, spare use, masks by layer,
+  equivalence of the reference and routed netlists with the RTL, the top
+  unchanged, and release 1.1 rebuilt equal to its hand-off.
+
+Release 1.1 and release 1.0.1 stay buildable and signed off from this
+repository.
+
 Release 1.1
 -----------
 
