@@ -67,6 +67,10 @@ what = "unread_input"
 names = ["msg_rx_data[0]", "msg_rx_data[1]", "msg_rx_data[4]", "msg_rx_data[5]", "msg_rx_data[6]"]
 reason = "the destination field and the two spare bits of an incoming message are for the crossbar; the destination has no use for them"
 
+[[mutants.keep]]
+module = "syndrome_memory"
+reason = "Yosys writes the slot clear's variable part-select as a select from a 16-bit constant with a negative base, and Verilator takes that base as 0. Pair slots 1 to 7 were then never cleared in the mutant runs, so the baseline failed. The RTL as written clears them."
+
 # FAULTS OF THE BENCH
 # The partition's faults of releases 1.0.1 and 1.1. The bench reads the RTL
 # that the design lists, so a planted patch needs no rebuild. The correction

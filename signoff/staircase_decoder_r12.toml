@@ -101,6 +101,10 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are word aligned and the interface ignores the two low bits"
 
+[[mutants.keep]]
+module = "syndrome_memory"
+reason = "Yosys writes the slot clear's variable part-select as a select from a 16-bit constant with a negative base, and Verilator takes that base as 0. Pair slots 1 to 7 were then never cleared in the mutant runs, so the baseline failed. The RTL as written clears them."
+
 # FAULTS OF THE BENCH
 # The top's faults of releases 1.0.1 and 1.1. The bench reads the RTL that
 # the design lists, so a planted patch needs no rebuild.
