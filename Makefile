@@ -387,9 +387,11 @@ ECO_STAGE_REGISTERS := u_correction_unit.apply_q
 FUNCTION_LIBS = $(call asap7_slow,LVT) $(call asap7_slow,SLVT) $(call asap7_slow,RVT)
 ECO_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(UNIT_LEFS)
 
+# A make of another release is given its own build folder, since this one's
+# is in the environment.
 .PHONY: start-layout
 start-layout:
-	$(MAKE) RELEASE=1.1 final-partition final-top $(START_TOP_FINAL)/$(TOP).lef
+	$(MAKE) RELEASE=1.1 BUILD_DIR=$(START_BUILD_DIR) final-partition final-top $(START_TOP_FINAL)/$(TOP).lef
 
 $(ECO_STAGE_DIR)/patch.json: $(PART_DIR)/synth/$(PARTITION).v $(call stamp,flow/eco/rewire.py flow/eco/cone.py $(START_PART_FINAL)/$(PARTITION).v $(START_PART_FINAL)/$(PARTITION).def)
 	@mkdir -p $(@D)
@@ -803,7 +805,7 @@ check-top-unchanged: $(TOP_FINAL)/$(TOP).odb
 	done; exit $$status
 
 start-floorplan-checks:
-	$(MAKE) RELEASE=1.1 check-partition-floorplan check-top-floorplan
+	$(MAKE) RELEASE=1.1 BUILD_DIR=$(START_BUILD_DIR) check-partition-floorplan check-top-floorplan
 
 # Cells added, removed, resized or moved, and cells whose pins changed nets,
 # against 3% of release 1.1's partition.
