@@ -352,8 +352,8 @@ def plan_register(new, new_ports, frozen, functions, places, register, patch, op
                "frozen_cone_cells": len(frozen_cone), "differing_patterns": bin(new_table ^ old_table).count("1"),
                "patterns": 1 << len(names)}
     if new_table == old_table:
-        summary["result"] = "unchanged"
-        return summary
+        raise ValueError(f"{register}: the new cone computes the frozen one's function, so there is nothing to change "
+                         f"(is {options.new if hasattr(options, 'new') else 'the new netlist'} synthesized from the changed RTL?)")
 
     moves = [] if options.spares_only else pin_moves(frozen, functions, frozen_register, new_table, inputs, full, places)
     summary["pin_move_solutions"] = len(moves)
