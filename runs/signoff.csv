@@ -47,6 +47,22 @@ decoder_partition_r11,setup_slack_ns,0.064748
 decoder_partition_r11,synth_cells,30862
 decoder_partition_r11,timed_endpoints,32792
 decoder_partition_r11,wire_length_um,267249
+decoder_partition_r12,bench_cycles,17326
+decoder_partition_r12,bench_decodes_per_block,384
+decoder_partition_r12,bench_latency_cycles,2889
+decoder_partition_r12,bench_wbq_high,24
+decoder_partition_r12,cell_area_um2,5989.27
+decoder_partition_r12,core_area_um2,14893.8
+decoder_partition_r12,die_area_um2,15966.8
+decoder_partition_r12,excepted_endpoints,0
+decoder_partition_r12,exceptions,5
+decoder_partition_r12,hold_slack_ns,0.008711
+decoder_partition_r12,period_ns,1
+decoder_partition_r12,power_mw,36.6959
+decoder_partition_r12,setup_slack_ns,0.064748
+decoder_partition_r12,synth_cells,30864
+decoder_partition_r12,timed_endpoints,32792
+decoder_partition_r12,wire_length_um,267249
 staircase_decoder,bench_cycles,17326
 staircase_decoder,bench_decodes_per_block,384
 staircase_decoder,bench_latency_cycles,2889
@@ -98,3 +114,20 @@ staircase_decoder_r11,setup_slack_ns,0.170939
 staircase_decoder_r11,synth_cells,11027
 staircase_decoder_r11,timed_endpoints,21147
 staircase_decoder_r11,wire_length_um,265816
+staircase_decoder_r12,bench_cycles,17326
+staircase_decoder_r12,bench_decodes_per_block,384
+staircase_decoder_r12,bench_latency_cycles,2889
+staircase_decoder_r12,bench_wbq_high,24
+staircase_decoder_r12,cell_area_um2,2799.97
+staircase_decoder_r12,core_area_um2,14452.2
+staircase_decoder_r12,die_area_um2,130501
+staircase_decoder_r12,excepted_endpoints,428
+staircase_decoder_r12,exceptions,11
+staircase_decoder_r12,hold_slack_ns,0.009562
+staircase_decoder_r12,max_delays_ns,1
+staircase_decoder_r12,period_ns,1
+staircase_decoder_r12,power_mw,227.916
+staircase_decoder_r12,setup_slack_ns,0.170939
+staircase_decoder_r12,synth_cells,11027
+staircase_decoder_r12,timed_endpoints,21147
+staircase_decoder_r12,wire_length_um,265816
