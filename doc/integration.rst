@@ -36,7 +36,9 @@ Release 1.2 changes one decoding rule inside the partition, in metal only
      - as release 1.1 (run ``signoff-release-7``)
 
 ``make handoff`` collects release 1.2's views from ``build/r12``, with the
-metal-only stage's scripts, patch and spliced DEF (run ``handoff-1.2``).
+metal-only stage's scripts, patch, plan, spliced DEF and reference netlist
+and the final database (run ``handoff-1.2``, 49 files). The clean build of
+run ``signoff-release-7`` gave the same manifest, file for file.
 ``make RELEASE=1.1 handoff`` collects release 1.1's from ``build/r11``.
 
 Release 1.1

@@ -219,6 +219,36 @@ tree that the run was made from.
      - 0
      - 0
      - 2,800
+   * - ``eco-2``
+     - f7bb8f2
+     - partition, release 1.2
+     - metal-only stage to final, views and GDS
+     - +53.4 (flow)
+     - 0
+     - +29.6 (FF +10.1)
+     - n/a
+     - 0 (router, M2 to M4)
+     - 5,989
+   * - ``signoff-release-7``
+     - a36827c
+     - partition, release 1.2
+     - final, GDS, whole sign-off
+     - +64.7 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 5,989
+   * - ``signoff-release-7``
+     - a36827c
+     - top, release 1.2
+     - release 1.1's top with release 1.2's partitions, whole sign-off
+     - +170.9 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 2,800
 
 Records:
 
@@ -266,3 +296,7 @@ Records:
    rebuild-1.0.1
    signoff-release-6
    handoff-1.1
+   eco-2
+   signoff-release-7
+   release-4
+   handoff-1.2
