@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build
 
+# Each make below picks its release's build folder and layout settings, so
+# those that a calling make exports are dropped.
+unset BUILD_DIR FLOW_VARIANT
+
 step() {
   local name=$1
   shift
