@@ -28,7 +28,7 @@ TOP_RTL ?= $(call design_files,designs/staircase_decoder.json)
 PARTITION_PARAMS ?=
 SYNTH_SDC_PARTITION ?= constraints/drivers.sdc constraints/decoder_partition.func.sdc
 SYNTH_SDC_TOP ?= constraints/drivers.sdc constraints/staircase_decoder.func.sdc
-SDC_DEPENDENCIES := $(wildcard constraints/*.sdc)
+SDC_DEPENDENCIES ?= $(wildcard constraints/*.sdc)
 
 # SYNTHESIS
 # The netlist is the same at any thread count; the count is pinned so that
@@ -55,7 +55,7 @@ endef
 # Releases 1.1 and 1.2 have clock gates in place of enable multiplexers.
 # Their hints, beside the stages, let the equivalence check read each gate
 # as the enable that it replaced.
-PARTITION_CLOCK_GATING ?= $(if $(filter 1.1 1.2,$(RELEASE)),1,0)
+PARTITION_CLOCK_GATING ?= $(if $(filter 1.1 1.2 1.3,$(RELEASE)),1,0)
 PARTITION_SYNTH_OPTIONS = $(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)') \
   $(if $(filter 1,$(PARTITION_CLOCK_GATING)),-clock_gating 1)
 
