@@ -9,11 +9,10 @@ synth = "build/r11/staircase_decoder/synth/staircase_decoder.v"
 def = "build/r12/staircase_decoder/final/staircase_decoder.def"
 gds = "build/r12/staircase_decoder/final/staircase_decoder.gds"
 
-[frozen]
-start = "build/r11/staircase_decoder/final/staircase_decoder.def"
-keep = ["ports", "netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the top's own layout is release 1.1's final, filled database unchanged; only the partition inside changes, and the partition keeps its pins, LEF and outline"
+# No [frozen]: the top has no change of its own in release 1.2, so there is
+# no fix to compare with a start. Its DEF and netlist equal release 1.1's
+# byte for byte, which make check-top-unchanged shows (one of make
+# signoff's own checks); every other check runs on it here.
 
 [[mode]]
 name = "func"
