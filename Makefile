@@ -20,9 +20,20 @@ BUILD_DIR ?= build/r12
 CONFIG_SUFFIX := _r12
 export FLOW_VARIANT := r11
 START_BUILD_DIR := build/r11
+else ifeq ($(RELEASE),1.3)
+BUILD_DIR ?= build/r13
+CONFIG_SUFFIX := _r13
+export FLOW_VARIANT := r13
+# Release 1.3 runs at 0.8 ns, with constraints of its own.
+CONSTRAINTS_DIR := constraints/r13
+SYNTH_SDC_PARTITION := constraints/drivers.sdc $(CONSTRAINTS_DIR)/decoder_partition.func.sdc
+SYNTH_SDC_TOP := constraints/drivers.sdc $(CONSTRAINTS_DIR)/staircase_decoder.func.sdc
+SDC_DEPENDENCIES := constraints/drivers.sdc $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 else
-$(error RELEASE is 1.2, 1.1 or 1.0.1, not '$(RELEASE)')
+$(error RELEASE is 1.3, 1.2, 1.1 or 1.0.1, not '$(RELEASE)')
 endif
+# The folder of the release's constraints, for the checks that read them.
+export CONSTRAINTS_DIR ?= constraints
 # The layout scripts and checks find their folder by it.
 export BUILD_DIR
 VARIANT_SETTINGS_PARTITION := $(if $(FLOW_VARIANT),flow/partition/settings_$(FLOW_VARIANT).tcl)
@@ -502,7 +513,7 @@ endif
 # Macros outlined and named at both levels, and the partition's placement
 # density, written to doc/images/.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
-PICTURE_DIR := $(if $(filter 1.1 1.2,$(RELEASE)),doc/images/r$(subst .,,$(RELEASE)),doc/images)
+PICTURE_DIR := $(if $(filter 1.1 1.2 1.3,$(RELEASE)),doc/images/r$(subst .,,$(RELEASE)),doc/images)
 .PHONY: pictures picture-partition-final picture-top-final
 pictures: picture-partition-final picture-top-final
 

@@ -10,6 +10,8 @@ set tag [dict get {slow SS fast FF} $corner]
 set top staircase_decoder
 set partition decoder_partition
 set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+# The release's constraints (release 1.3 has its own folder)
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 set top_final $build_root/$top/final
 set partition_final $build_root/$partition/final
 set report_dir $build_root/flat/$mode.$corner
@@ -41,7 +43,7 @@ foreach instance [get_cells -filter "ref_name == $partition"] {
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/drivers.sdc
-read_sdc constraints/$top.$mode.sdc
+read_sdc $constraints_dir/$top.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ANNOTATION

@@ -6,6 +6,8 @@ set design [dict get {partition decoder_partition top staircase_decoder} $level]
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set partition decoder_partition
 set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+# The release's constraints (release 1.3 has its own folder)
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 set final_dir $build_root/$design/final
 
 # LIBRARIES AND DATABASE
@@ -26,7 +28,7 @@ read_spef $final_dir/${design}_$corner.spef
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/drivers.sdc
-read_sdc constraints/$design.func.sdc
+read_sdc $constraints_dir/$design.func.sdc
 set_propagated_clock [all_clocks]
 
 # CLOCK TREES

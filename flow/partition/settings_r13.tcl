@@ -1,0 +1,6 @@
+# Release 1.3: release 1.2's partition at 0.8 ns (1.25 GHz), laid out anew.
+# It keeps release 1.1's layout settings and changes those below.
+source [file dirname [info script]]/settings_r11.tcl
+
+# CONSTRAINTS
+set mode_sdc constraints/r13/decoder_partition.func.sdc
