@@ -86,6 +86,7 @@ help:
 	@echo "make early           early sign-off of constraints and taps at both levels"
 	@echo "make signoff         both levels to GDS, whole sign-off runs and own checks"
 	@echo "make area-by-unit    cells, area and power of both levels by unit"
+	@echo "make path-classes    the partition's worst paths by class at one stage (CLASS_STAGE)"
 	@echo "make ci              all that CI runs"
 
 # MODEL AND CASES
@@ -683,6 +684,16 @@ early-top: $(TOP_DIR)/synth/$(TOP).v
 	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).early
 
 $(PART_DIR)/place.def: $(PART_DIR)/place.odb
+
+# PATH CLASSES
+# The partition's worst setup slack by path class and at each SRAM clock
+# gate's enable at SS, and hold at the macro pins at FF, at one stage of the
+# build (CLASS_STAGE is place, cts, route or final).
+CLASS_STAGE ?= final
+.PHONY: path-classes
+path-classes:
+	@CLASS_STAGE=$(CLASS_STAGE) $(PNR) flow/path_classes.tcl > $(PART_DIR)/classes.$(CLASS_STAGE).log 2>&1; status=$$?; \
+	grep '^classes' $(PART_DIR)/classes.$(CLASS_STAGE).log || { echo "classes: no result (see $(PART_DIR)/classes.$(CLASS_STAGE).log)"; status=1; }; exit $$status
 
 # CLOCK TREES AND TARGETS
 # Insertion delay, skew and clock-pin slew of each level at SS and FF, and

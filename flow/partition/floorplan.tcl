@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
 }
 set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 set core_side [expr {round($core_side / $core_step) * $core_step}]
+# A release may keep an earlier outline while its cells stay within the
+# floorplan check's band around the target utilization.
+if {[info exists kept_core_side]} {
+  set core_side $kept_core_side
+}
 set die_side [expr {$core_side + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f um square, utilization %.1f%%" \
   $cell_area $macro_area $core_side [expr {100 * ($cell_area + $macro_area) / $core_side / $core_side}]]
