@@ -87,6 +87,7 @@ help:
 	@echo "make signoff         both levels to GDS, whole sign-off runs and own checks"
 	@echo "make area-by-unit    cells, area and power of both levels by unit"
 	@echo "make path-classes    the partition's worst paths by class at one stage (CLASS_STAGE)"
+	@echo "make top-classes     the top's stream ports and spine by class, and its port registers' clock"
 	@echo "make ci              all that CI runs"
 
 # MODEL AND CASES
@@ -694,6 +695,15 @@ CLASS_STAGE ?= final
 path-classes:
 	@CLASS_STAGE=$(CLASS_STAGE) $(PNR) flow/path_classes.tcl > $(PART_DIR)/classes.$(CLASS_STAGE).log 2>&1; status=$$?; \
 	grep '^classes' $(PART_DIR)/classes.$(CLASS_STAGE).log || { echo "classes: no result (see $(PART_DIR)/classes.$(CLASS_STAGE).log)"; status=1; }; exit $$status
+
+# The top's stream ports and spine by class at SS and FF, and the clock at
+# the stream ports' registers against the tree's mean.
+.PHONY: top-classes
+top-classes: final-top
+	@status=0; for corner in slow fast; do \
+	  CLASS_CORNER=$$corner $(PNR) flow/top_classes.tcl > $(TOP_DIR)/classes.$$corner.log 2>&1 || status=1; \
+	  grep '^classes' $(TOP_DIR)/classes.$$corner.log || { echo "classes $$corner: no result"; status=1; }; \
+	done; exit $$status
 
 # CLOCK TREES AND TARGETS
 # Insertion delay, skew and clock-pin slew of each level at SS and FF, and
