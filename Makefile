@@ -2,12 +2,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # RELEASES
-# Release 1.2, a metal-only change of release 1.1's routed partition, is the
-# default and builds in build/r12. It starts from release 1.1's layout, which
-# builds in build/r11 (make RELEASE=1.1 TARGET), and keeps its layout
-# settings. Release 1.0.1 keeps its configurations, sources and rules and
-# builds in build/ itself: make RELEASE=1.0.1 TARGET.
-RELEASE ?= 1.2
+# Release 1.3, release 1.2's decoder at 0.8 ns laid out anew, is the default
+# and builds in build/r13 with constraints of its own. Release 1.2, a
+# metal-only change of release 1.1's routed partition, builds in build/r12
+# and starts from release 1.1's layout, which builds in build/r11 (make
+# RELEASE=1.2 or 1.1 TARGET). Release 1.0.1 keeps its configurations,
+# sources and rules and builds in build/ itself: make RELEASE=1.0.1 TARGET.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0.1)
 BUILD_DIR ?= build
 CONFIG_SUFFIX :=
@@ -108,7 +109,7 @@ units:
 	BUILD_DIR=$(BUILD_DIR)/units_mem bash tests/units/run_mem.sh
 	BUILD_DIR=$(BUILD_DIR)/units_ctl bash tests/units/run_ctl.sh
 	bash tests/units/run_top.sh
-ifneq ($(filter 1.1 1.2,$(RELEASE)),)
+ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_r11 R11_DIR=$(CURDIR)/rtl/r11 UNITS=chien_forney bash tests/units/run.sh
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_mem_r11 R11_DIR=$(CURDIR)/rtl/r11 bash tests/units/run_mem.sh mem_syndrome_memory mem_table_forms
 endif
@@ -762,7 +763,7 @@ area-by-unit: synth-units synth-partition synth-top
 	  --report $(LAYOUT_BUILD_DIR)/signoff/$(TOP_CONFIG)/report.json --out $(UNIT_BUILD_DIR)/$(TOP)
 
 # WHOLE SIGN-OFF
-# Release 1.1: both levels from a clean checkout to GDS, the whole sign-off
+# Releases 1.3 and 1.1: both levels from a clean checkout to GDS, the whole sign-off
 # run of each and the project's own checks. Release 1.0.1: every level of
 # the frozen design and of the ECO the same way. A top runs after its
 # partition, since its levels check reads that verdict; release 1.0.1's
@@ -824,6 +825,8 @@ ifeq ($(RELEASE),1.0.1)
 OWN_CHECKS += flat-timing-eco check-eco-budget
 else ifeq ($(RELEASE),1.1)
 OWN_CHECKS += scan-partition-final hold-buffers
+else ifeq ($(RELEASE),1.3)
+OWN_CHECKS += scan-partition-final hold-buffers path-classes top-classes
 endif
 own-checks: $(OWN_CHECKS)
 

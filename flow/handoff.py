@@ -65,6 +65,18 @@ def views_r12(build):
     return files
 
 
+def views_r13(build):
+    """Release 1.3: both levels laid out anew at 0.8 ns, with constraints of its own."""
+    files = []
+    for target, source in views_r11(build):
+        if target.endswith("budgets.toml"):
+            source = f"signoff/{PARTITION}_r13.toml"
+        elif target.endswith(".sdc") and not target.endswith("drivers.sdc"):
+            source = source.replace("constraints/", "constraints/r13/")
+        files.append((target, source))
+    return files
+
+
 def views(build):
     eco = os.path.join(build, "eco")
     partition_final = os.path.join(eco, PARTITION, "final")
@@ -151,13 +163,13 @@ def compare(files, manifest):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
-    parser.add_argument("--release", choices=("1.0.1", "1.1", "1.2"), default="1.0.1")
+    parser.add_argument("--release", choices=("1.0.1", "1.1", "1.2", "1.3"), default="1.0.1")
     parser.add_argument("--out", help="hand-off folder, emptied first")
     parser.add_argument("--manifest", help="manifest to write, as a run record")
     parser.add_argument("--compare", help="a committed manifest: compare the build's netlists, DEF and GDS with it")
     args = parser.parse_args()
 
-    files = {"1.1": views_r11, "1.2": views_r12}.get(args.release, views)(args.build)
+    files = {"1.1": views_r11, "1.2": views_r12, "1.3": views_r13}.get(args.release, views)(args.build)
     if args.compare:
         return compare(files, args.compare)
     if not args.out or not args.manifest:
@@ -180,7 +192,8 @@ def main():
     # Run records, which sign-off runs rewrite, are no input of the views.
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                            capture_output=True, text=True).stdout.strip()
-    title = {"1.1": "handoff-1.1: views of release 1.1", "1.2": "handoff-1.2: views of release 1.2"}.get(
+    title = {"1.1": "handoff-1.1: views of release 1.1", "1.2": "handoff-1.2: views of release 1.2",
+             "1.3": "handoff-1.3: views of release 1.3"}.get(
         args.release, "handoff: views of the ECO'd design")
     lines = [
         title,
