@@ -64,6 +64,10 @@ PART_CONFIG := $(PARTITION)$(CONFIG_SUFFIX)
 TOP_CONFIG := $(TOP)$(CONFIG_SUFFIX)
 PARTITION_RTL = $(call design_files,designs/$(PART_CONFIG).json)
 TOP_RTL = $(call design_files,designs/$(TOP_CONFIG).json)
+# Sign-off runs the bench at the first clock's period of the design, and so
+# does every bench run here: 1.0 ns up to release 1.2, 0.8 ns for release 1.3.
+first_clock_ns = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
+BENCH_PERIOD_NS = $(call first_clock_ns,designs/$(TOP_CONFIG).json)
 
 include tools/tools.mk
 
@@ -78,6 +82,7 @@ help:
 	@echo "make bench-omissions bench runs with skips and drops against the model, every output cycle"
 	@echo "make compare-1.1     release 1.2's bench runs on its RTL and on release 1.1's, port by port"
 	@echo "make compare-1.0.1   release 1.1's bench runs on its RTL and on release 1.0.1's, port by port"
+	@echo "make compare-1.2     release 1.3's bench runs on its RTL and on release 1.2's, at 0.8 ns, ports and counters"
 	@echo "make place-partition synthesis, floorplan and placement of the partition"
 	@echo "make place-top       the same for the top, on the partition's abstract"
 	@echo "make mutants         mutants of the whole RTL against the bench"
@@ -134,21 +139,23 @@ OMISSION_TESTS := workload errors align overload reset_core reset_both reset_tra
 OMISSION_EXPECTED := overload
 OMISSION_RUN_LIMIT_S ?= 300
 # Release 1.1 carries the late change, so it runs the ECO's cases, and
-# release 1.2 runs its own. The model takes the release's decoding radii.
-OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)$(if $(filter 1.2,$(RELEASE)),+cases=tests/cases/r12)
+# releases 1.2 and 1.3 run release 1.2's. The model takes the release's
+# decoding radii.
+OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)$(if $(filter 1.2 1.3,$(RELEASE)),+cases=tests/cases/r12)
 
 .PHONY: bench-omissions
 bench-omissions:
 	@rm -rf $(OMISSION_DIR) && mkdir -p $(OMISSION_DIR)
 	@printf '%s\n' $(TOP_RTL) sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
 	  tb/staircase_tb.sv tb/omission_monitor.sv > $(OMISSION_DIR)/files.f
-	@status=0; for test in $(OMISSION_TESTS); do \
+	@period=$(BENCH_PERIOD_NS); [ -n "$$period" ] || { echo "bench-omissions: no clock period in designs/$(TOP_CONFIG).json"; exit 1; }; \
+	status=0; for test in $(OMISSION_TESTS); do \
 	  run=$(OMISSION_DIR)/$$test; expect=; \
 	  case " $(OMISSION_EXPECTED) " in *" $$test "*) expect=--expect-omissions;; esac; \
-	  timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(OMISSION_DIR)/files.f --top staircase_tb +test=$$test +period_ns=1.0 $(OMISSION_CASES) \
+	  timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(OMISSION_DIR)/files.f --top staircase_tb +test=$$test +period_ns=$$period $(OMISSION_CASES) \
 	    +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1; sim_status=$$?; \
 	  if [ $$sim_status -eq 0 ] && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log; then \
-	    echo "bench $$test: BENCH PASS"; \
+	    echo "bench $$test: BENCH PASS at $$period ns"; \
 	  else \
 	    echo "bench $$test: exit $$sim_status, no BENCH PASS (see $$run.log)"; status=1; \
 	  fi; \
@@ -243,14 +250,60 @@ compare-1.1:
 	done; \
 	if [ $$runs -eq 0 ]; then echo "compare: no bench run found in designs/$(TOP)_r12.json"; status=1; fi; exit $$status
 
+# PORT-EXACT COMPARISON WITH RELEASE 1.2
+# Every bench run of release 1.3's top configuration, with its own plusargs
+# and clock period, once on release 1.3's RTL and once on release 1.2's.
+# Release 1.3 changes timing alone, so both runs must pass the bench and give
+# equal port streams, omission logs and bench transcripts, byte for byte. The
+# omission log holds the counters as each core reset reaches them and at the
+# end of the run. The transcript runs from the bench's test line to its
+# verdict and holds the counters that the bench reads at the register port,
+# its samples of them and its figures.
+COMPARE_R12_DIR := $(BUILD_DIR)/compare_1.2
+COMPARE_R12_DESIGN := designs/$(TOP)_r13.json
+COMPARE_R12_RUNS = $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(COMPARE_R12_DESIGN) | tr ' ' '~')
+
+.PHONY: compare-1.2
+compare-1.2:
+	@rm -rf $(COMPARE_R12_DIR) && mkdir -p $(COMPARE_R12_DIR)/new $(COMPARE_R12_DIR)/old
+	@bench='sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v tb/staircase_tb.sv tb/omission_monitor.sv'; \
+	printf '%s\n' $(call design_files,$(COMPARE_R12_DESIGN)) $$bench > $(COMPARE_R12_DIR)/new/files.f; \
+	printf '%s\n' $(call design_files,designs/$(TOP)_r12.json) $$bench > $(COMPARE_R12_DIR)/old/files.f
+	@period=$(call first_clock_ns,$(COMPARE_R12_DESIGN)); \
+	[ -n "$$period" ] || { echo "compare: no clock period in $(COMPARE_R12_DESIGN)"; exit 1; }; \
+	status=0; runs=0; for run_args in $(COMPARE_R12_RUNS); do \
+	  args=$$(echo $$run_args | tr '~' ' '); test=$$(echo "$$args" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+	  runs=$$((runs + 1)); passed=yes; \
+	  for side in new old; do \
+	    run=$(COMPARE_R12_DIR)/$$side/$$test; \
+	    timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(COMPARE_R12_DIR)/$$side/files.f --top staircase_tb $$args +period_ns=$$period \
+	      +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1 \
+	      && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log \
+	      || { echo "compare $$test: the $$side RTL's run failed (see $$run.log)"; passed=no; status=1; }; \
+	    sed -n '/^test [^ ]*: clk /,/^BENCH \(PASS\|FAIL\)$$/p' $$run.log > $$run.bench; \
+	  done; \
+	  new=$(COMPARE_R12_DIR)/new/$$test; old=$(COMPARE_R12_DIR)/old/$$test; differs=; \
+	  for part in stream omissions bench; do \
+	    [ -s $$new.$$part ] && cmp -s $$new.$$part $$old.$$part || differs="$$differs $$part"; \
+	  done; \
+	  if [ -n "$$differs" ]; then \
+	    echo "compare $$test: DIFFERENT or empty:$$differs (cmp $$new.stream $$old.stream)"; status=1; \
+	  elif [ $$passed = yes ]; then \
+	    echo "compare $$test: equal at $$period ns, $$(wc -l < $$new.stream) stream lines, $$(wc -l < $$new.omissions) omission lines" \
+	      "($$(grep -c '^counters' $$new.omissions) with counters), $$(wc -l < $$new.bench) bench lines"; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "compare: no bench run found in $(COMPARE_R12_DESIGN)"; status=1; fi; exit $$status
+
 # Mutants are drawn over every module of the top's RTL, the partition's
 # included, so one run at the top covers both levels.
+MUTANT_JOBS ?= 8
 .PHONY: coverage mutants
 coverage:
 	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).coverage
 
 mutants:
-	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j 8 --only mutants --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).mutants
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(MUTANT_JOBS) --only mutants --out $(BUILD_DIR)/signoff/$(TOP_CONFIG).mutants
 
 # PARTITION LAYOUT
 

@@ -57,9 +57,8 @@ module = "syndrome_memory"
 reason = "Yosys writes the slot clear's variable part-select as a select from a 16-bit constant with a negative base, and Verilator takes that base as 0. Pair slots 1 to 7 were then never cleared in the mutant runs, so the baseline failed. The RTL as written clears them."
 
 # FAULTS OF THE BENCH
-# The partition's faults of releases 1.0.1 and 1.1. The bench reads the RTL
-# that the design lists, so a planted patch needs no rebuild. The correction
-# unit's patch is made again for its release 1.2 copy.
+# Release 1.2's faults, carried over as they are: release 1.3 runs release
+# 1.2's RTL, so every patch applies to the same lines.
 [[fault]]
 patch = "tests/faults/past_cutoff_partition_0.patch"
 fails = "bench"
@@ -68,8 +67,6 @@ fails = "bench"
 patch = "tests/faults/r12_cutoff_marker_on_rejection.patch"
 fails = "bench"
 
-# Release 1.2's own: the rule in the wrong passes or at the wrong count, and
-# the receive queue's survivor of release 1.1's mutant draws.
 [[fault]]
 patch = "tests/faults/r12_pass_four_only.patch"
 fails = "bench"

@@ -100,8 +100,8 @@ module = "syndrome_memory"
 reason = "Yosys writes the slot clear's variable part-select as a select from a 16-bit constant with a negative base, and Verilator takes that base as 0. Pair slots 1 to 7 were then never cleared in the mutant runs, so the baseline failed. The RTL as written clears them."
 
 # FAULTS OF THE BENCH
-# The top's faults of releases 1.0.1 and 1.1. The bench reads the RTL that
-# the design lists, so a planted patch needs no rebuild.
+# Release 1.2's faults, carried over as they are: release 1.3 runs release
+# 1.2's RTL, so every patch applies to the same lines.
 [[fault]]
 patch = "tests/faults/credit_reset_5_to_4.patch"
 fails = "bench"

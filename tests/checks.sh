@@ -21,26 +21,31 @@ step() {
   fi
 }
 
-# Release 1.2's configurations, the port comparisons of releases 1.2 and 1.1
-# with the release before, and the benches of releases 1.1 and 1.0.1, which
-# share the testbench and the model. Release 1.0.1's mutant and layout steps
-# no longer run here: its sources and layouts are unchanged and signed off
-# (make RELEASE=1.0.1 signoff).
+# Release 1.3's configurations at 0.8 ns, the port comparisons of releases
+# 1.3, 1.2 and 1.1 with the release before, and the benches of releases 1.2,
+# 1.1 and 1.0.1, which share the locked testbench and the model. Coverage and
+# mutants run on release 1.3, whose RTL is the one that changes. Release
+# 1.0.1's mutant and layout steps no longer run here: its sources and layouts
+# are unchanged and signed off (make RELEASE=1.0.1 signoff).
 simulation() {
+  export SIGNOFF_JOBS=4 SIM_THREADS=4
   step model make check-model
   step units make units
+  step bench-1.3 make RELEASE=1.3 bench
+  step bench-omissions-1.3 make RELEASE=1.3 bench-omissions
+  step compare-1.2 make compare-1.2
+  step coverage-1.3 make RELEASE=1.3 coverage
   step bench-partition make bench-partition
   step bench-top make bench-top
   step bench-omissions make bench-omissions
   step compare-1.1 make compare-1.1
   step compare-1.0.1 make compare-1.0.1
-  step coverage make coverage
   step bench-1.1 make RELEASE=1.1 bench
   step bench-1.0.1 make RELEASE=1.0.1 bench
 }
 
 mutants() {
-  step mutants make mutants
+  step mutants-1.3 make RELEASE=1.3 MUTANT_JOBS=3 mutants
 }
 
 # Release 1.2 is a metal-only change of release 1.1's routed partition, so
@@ -59,8 +64,10 @@ layout() {
 }
 
 # GROUPS SIDE BY SIDE
-# The three groups share no build folder, and their thread counts together
-# fit the machine.
+# The three groups share no build folder. Their threads add up to the 15
+# cores of the machine: 4 for simulation, 3 for mutants and 8 for synthesis
+# and the router. Mutants run 3 jobs for that reason, which makes release
+# 1.3's draw the longest step.
 start=$SECONDS
 simulation > build/ci.group.simulation 2>&1 &
 mutants > build/ci.group.mutants 2>&1 &
@@ -71,4 +78,4 @@ cat build/ci.group.simulation build/ci.group.mutants build/ci.group.layout
 passed=$(cat build/ci.group.* | grep -c '^PASS ')
 failed=$(cat build/ci.group.* | grep -c '^FAIL ')
 echo "ci: ${passed} passed, ${failed} failed, $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
