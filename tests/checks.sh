@@ -35,39 +35,36 @@ simulation() {
   step bench-omissions-1.3 make RELEASE=1.3 bench-omissions
   step compare-1.2 make compare-1.2
   step coverage-1.3 make RELEASE=1.3 coverage
-  step bench-partition make bench-partition
-  step bench-top make bench-top
-  step bench-omissions make bench-omissions
-  step compare-1.1 make compare-1.1
-  step compare-1.0.1 make compare-1.0.1
+  step bench-1.2 make RELEASE=1.2 bench
+  step bench-omissions-1.2 make RELEASE=1.2 bench-omissions
+  step compare-1.1 make RELEASE=1.2 compare-1.1
+  step compare-1.0.1 make RELEASE=1.2 compare-1.0.1
   step bench-1.1 make RELEASE=1.1 bench
   step bench-1.0.1 make RELEASE=1.0.1 bench
 }
 
 mutants() {
-  step mutants-1.3 make RELEASE=1.3 MUTANT_JOBS=3 mutants
+  step mutants-1.3 make RELEASE=1.3 MUTANT_JOBS=7 mutants
 }
 
-# Release 1.2 is a metal-only change of release 1.1's routed partition, so
-# its layout stage needs that database and runs in make signoff. Here the
-# partition runs release 1.1's flow through placement, which is release
-# 1.2's start. The reset runs read release 1.2's synthesized netlists, and
-# the early top reads release 1.1's, so they follow the placement.
+# Release 1.3's partition through placement, with its chains, equivalence
+# and early sign-off, and the reset runs on its synthesized netlists. The
+# layout of releases 1.2 and 1.1 runs in their make signoff.
 layout() {
-  step place-partition make RELEASE=1.1 place-partition check-partition-floorplan
-  step scan-partition make RELEASE=1.1 scan-partition
-  step reset make reset-check
-  step reset-two-state make reset-check-two-state
-  step equivalence make RELEASE=1.1 equiv-partition-placed
-  step early-partition make RELEASE=1.1 early-partition
-  step early-top make RELEASE=1.1 early-top
+  export PNR_THREADS=4 SYNTH_THREADS=4 EQ_THREADS=4
+  step place-partition make RELEASE=1.3 place-partition check-partition-floorplan
+  step scan-partition make RELEASE=1.3 scan-partition
+  step reset make RELEASE=1.3 reset-check
+  step reset-two-state make RELEASE=1.3 reset-check-two-state
+  step equivalence make RELEASE=1.3 equiv-partition-placed
+  step early-partition make RELEASE=1.3 early-partition
+  step early-top make RELEASE=1.3 early-top
 }
 
 # GROUPS SIDE BY SIDE
 # The three groups share no build folder. Their threads add up to the 15
-# cores of the machine: 4 for simulation, 3 for mutants and 8 for synthesis
-# and the router. Mutants run 3 jobs for that reason, which makes release
-# 1.3's draw the longest step.
+# cores of the machine: 4 for simulation, 7 for mutants and 4 for synthesis,
+# the router and the equivalence checker.
 start=$SECONDS
 simulation > build/ci.group.simulation 2>&1 &
 mutants > build/ci.group.mutants 2>&1 &
@@ -78,4 +75,4 @@ cat build/ci.group.simulation build/ci.group.mutants build/ci.group.layout
 passed=$(cat build/ci.group.* | grep -c '^PASS ')
 failed=$(cat build/ci.group.* | grep -c '^FAIL ')
 echo "ci: ${passed} passed, ${failed} failed, $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
