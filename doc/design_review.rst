@@ -362,3 +362,73 @@ three on the leaving pair*, section "The metal-only stage").
        the bench on the RTL and, in sign-off's gate-level runs, on the
        changed netlist; the fault ``r12_pass_four_only`` failing the bench;
        ``make compare-1.1`` (run ``signoff-release-7``)
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3 (*Release 1.3: a 1.25 GHz speed grade*) was
+reviewed against its area, its budgets, its clock gates and its power. The
+plan was corrected for all four findings below. Their ids restart with D
+in this section, apart from the D1 to D5 of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1 (1.3)
+     - Release 1.1's outline holds about 2.7% more cell area at the
+       floorplan, while the plan allowed 34,000 cells and undoing the area
+       recoveries alone reaches about 55.8%, so the floorplan check would
+       fail on the fixed outline.
+     - major
+     - Area-neutral fixes first, sizing left to the layout's repair; the
+       outline is derived again at 54% only if release 1.3's synthesis
+       needs it, with the pin band and order kept and the top's die derived
+       again.
+     - release 1.3's synthesis at 0.8 ns floorplanned before placement:
+       31,287 cells, 54.5% of release 1.1's core, so the outline is kept
+       (run ``place-3``); ``make check-partition-floorplan`` and sign-off's
+       die goal at 15,967 um2 (run ``signoff-release-8``)
+   * - D2 (1.3)
+     - An early clock branch for the egress registers would put them
+       hundreds of ps from the tree's mean, against sign-off's port-register
+       spread and the 50 ps port skew, and the plan had scaled the
+       chip-side budgets below the requirements' 450 and 400 ps.
+     - major
+     - No egress branch: the port registers stay on the balanced tree, and
+       ``in_`` 450 ps and ``out_`` 400 ps stay, counted from the mean
+       arrival.
+     - the top's ``in_`` and ``out_`` slack and the stream port registers'
+       clock against the mean after its first tree at 0.8 ns (``make
+       top-classes``, run ``place-3``); sign-off's clocks check and the own
+       checks of run ``signoff-release-8``
+   * - D3 (1.3)
+     - At 0.8 ns the enables of bank 2's clock gate and of the syndrome
+       memory's read-clock gate, combinational arbitration into a gate one
+       level above the leaves, come to about -53 and -15 ps.
+     - major
+     - Each enable from registers decided a cycle ahead, or the gate at
+       leaf level with its macro-pin hold budgeted at FF.
+     - setup at every SRAM clock gate's enable at SS and hold at the macro
+       pins at FF after the first tree (``make path-classes``): all six
+       enables +40.4 ps or more, macro-pin hold +10.0 ps, with release
+       1.2's RTL resynthesized at 0.8 ns and each gate in a leaf buffer's
+       place as since release 1.1, so no RTL change (run ``place-3``);
+       ``make compare-1.2`` equal on every bench run
+   * - D4 (1.3)
+     - The top's own logic comes to about 9.6 mW at 1.25 GHz, so six
+       partitions at a 48.5 mW limit would give 300.6 mW against the top's
+       300 mW.
+     - major
+     - Partition limit 48.0 mW, top 300 mW, leaving 12 mW for the spine;
+       every bench run of release 1.3 carries the 0.8 ns period, since the
+       power check runs the bench at the constraints' period.
+     - sign-off power at both levels on the bench workload at 0.8 ns:
+       partition 45.8 mW, top 284.3 mW, of which 9.6 mW the
+       spine's own (run ``signoff-release-8``); ``make bench-omissions`` and
+       ``make compare-1.2`` at 0.8 ns

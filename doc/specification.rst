@@ -4,7 +4,8 @@ Staircase FEC decoder specification
 The decoder corrects the staircase code of one 100G lane group of the
 transport framer. Blocks of 96 x 96 bytes arrive as a 128-bit stream, one
 block every 576 cycles of the 1.0 GHz core clock, and leave corrected after a
-fixed delay of five block periods plus D0 cycles. The design is implemented
+fixed delay of five block periods plus D0 cycles. Release 1.3 is the same
+design, cycle for cycle, with the core clock at 1.25 GHz. The design is implemented
 in ASAP7 as a top level (``staircase_decoder``) that holds six instances of
 one hardened partition (``decoder_partition``) and the logic on the spine
 between them.
@@ -86,7 +87,7 @@ is still sent, and it counts once in ``FAILED``.
      - 4
      - 4
      - 3
-   * - release 1.2
+   * - releases 1.2 and 1.3
      - 4
      - 3
      - 4
@@ -752,6 +753,13 @@ from the registered ``part_id``. Both act in the same cycle as before, so the
 schedule, the bank phase and the output latency are unchanged. ``part_id`` is
 tied at the top and is timed as an ordinary input. In the SDC the partition's ports
 carry an input and output delay of 600 ps against the mean clock arrival.
+
+Release 1.3 runs ``clk`` at 0.8 ns (1.25 GHz) and keeps the same 60:40
+split: 480 ps outside and 320 ps inside. Outside, the same 200 ps of delay
+stand against 480. Inside, the 150 ps of a buffer and a flop setup stand
+against 320. The chip-side budgets of the top do not name the clock and stay
+at 450 ps for ``in_`` and 400 ps for ``out_``, counted from the mean clock
+arrival at the port registers, which stay on the balanced tree.
 
 Partition units
 ---------------

@@ -63,6 +63,22 @@ decoder_partition_r12,setup_slack_ns,0.064748
 decoder_partition_r12,synth_cells,30864
 decoder_partition_r12,timed_endpoints,32792
 decoder_partition_r12,wire_length_um,267249
+decoder_partition_r13,bench_cycles,17326
+decoder_partition_r13,bench_decodes_per_block,384
+decoder_partition_r13,bench_latency_cycles,2889
+decoder_partition_r13,bench_wbq_high,24
+decoder_partition_r13,cell_area_um2,6058.63
+decoder_partition_r13,core_area_um2,14893.8
+decoder_partition_r13,die_area_um2,15966.8
+decoder_partition_r13,excepted_endpoints,0
+decoder_partition_r13,exceptions,5
+decoder_partition_r13,hold_slack_ns,0.007003
+decoder_partition_r13,period_ns,0.8
+decoder_partition_r13,power_mw,45.7812
+decoder_partition_r13,setup_slack_ns,0.032958
+decoder_partition_r13,synth_cells,31282
+decoder_partition_r13,timed_endpoints,32794
+decoder_partition_r13,wire_length_um,265309
 staircase_decoder,bench_cycles,17326
 staircase_decoder,bench_decodes_per_block,384
 staircase_decoder,bench_latency_cycles,2889
@@ -131,3 +147,20 @@ staircase_decoder_r12,setup_slack_ns,0.170939
 staircase_decoder_r12,synth_cells,11027
 staircase_decoder_r12,timed_endpoints,21147
 staircase_decoder_r12,wire_length_um,265816
+staircase_decoder_r13,bench_cycles,17326
+staircase_decoder_r13,bench_decodes_per_block,384
+staircase_decoder_r13,bench_latency_cycles,2889
+staircase_decoder_r13,bench_wbq_high,24
+staircase_decoder_r13,cell_area_um2,2779.6
+staircase_decoder_r13,core_area_um2,14452.2
+staircase_decoder_r13,die_area_um2,130501
+staircase_decoder_r13,excepted_endpoints,428
+staircase_decoder_r13,exceptions,11
+staircase_decoder_r13,hold_slack_ns,0.009474
+staircase_decoder_r13,max_delays_ns,0.8
+staircase_decoder_r13,period_ns,0.8
+staircase_decoder_r13,power_mw,284.286
+staircase_decoder_r13,setup_slack_ns,0.050664
+staircase_decoder_r13,synth_cells,11086
+staircase_decoder_r13,timed_endpoints,21147
+staircase_decoder_r13,wire_length_um,268566
