@@ -7,6 +7,53 @@ behaviour at the ports and the register map are given in the interface notes
 (*Staircase FEC decoder interface*). These notes cover what the chip needs to
 place, power, time and test the block.
 
+Release 1.3
+-----------
+
+Release 1.3 is the same block at 1.25 GHz (*Release 1.3: a 1.25 GHz speed
+grade*). What the chip sees against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+   * - clock
+     - ``clk`` at 0.8 ns in ``func``; ``mgmt_clk`` at 5.0 ns; both 10 ns in
+       ``shift``
+   * - budgets
+     - ``in_`` 450 ps input delay and ``out_`` 400 ps output delay, counted
+       from the mean ``clk`` arrival at the stream ports' registers, which
+       lie on the balanced tree 5 to 12 ps ahead of its mean; ``reg_``
+       2.5 ns each way on ``mgmt_clk``; resets and crossings bound to
+       0.8 ns
+   * - constraints
+     - ``constraints/r13/staircase_decoder.{func,shift}.sdc`` and the
+       partition's in the same folder
+   * - timing views
+     - new, each written with one corner loaded; setup +50.7 ps and hold
+       +9.5 ps at the top, +21.4 and +2.5 ps flat across both levels
+   * - outline, pins, LEF
+     - release 1.1's: partition 126.36 um square, die 422.50 x 308.88 um,
+       the same pins in the same order
+   * - power at TT, workload at 0.8 ns
+     - 284.3 mW (partitions of 45.8 mW, the top's own logic 9.6 mW)
+   * - IR drop on VDD, top and partition
+     - 1.77% and 0.55%, 2.32% in all
+   * - ``clk`` insertion to the top's registers, SS and FF (min / mean / max)
+     - 357.9 / 372.5 / 389.3 ps and 214.1 / 223.9 / 233.8 ps
+   * - ``clk`` to the partitions' pins, SS and FF
+     - 169.7 to 180.1 ps, 99.1 to 112.8 ps
+   * - ``mgmt_clk`` insertion, SS and FF
+     - 63.5 and 37.7 ps (mean)
+   * - scan chains
+     - 4 chains of 1,966 to 1,967 flops a partition, 7 at the top, as
+       before
+
+``make handoff`` collects release 1.3's views from ``build/r13`` (run
+``handoff-1.3``). ``make RELEASE=1.2 handoff`` collects release 1.2's from
+``build/r12``.
+
 Release 1.2
 -----------
 

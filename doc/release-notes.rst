@@ -1,6 +1,38 @@
 Staircase FEC decoder release notes
 ===================================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's decoder at 1.25 GHz (``clk`` at 0.8 ns), for a
+framer whose lane groups run 25% faster. Function, pins, register map,
+latency in cycles (2,889, now 2.311 us), decode rate and the bench figures
+are release 1.2's: every bench run gives release 1.2's port stream,
+omission log and counter reads at 0.8 ns (``make compare-1.2``). Both
+levels are synthesized at 0.8 ns and laid out anew on release 1.1's
+outline and die, and both give SIGNOFF PASS in one ``make signoff`` from a
+clean checkout (run ``signoff-release-8``).
+
+What changed (*Release 1.3: a 1.25 GHz speed grade*):
+
+* constraints of its own in ``constraints/r13``: ``clk`` at 0.8 ns, the
+  partition's ports at 480 ps outside and 320 ps inside, the chip-side
+  budgets at 450 and 400 ps as before, the crossings and reset ports bound
+  to one 0.8 ns period;
+* synthesis and layout at 0.8 ns, with release 1.1's outline kept and the
+  spare clusters, scan chains and gated SRAM clocks placed again;
+* no RTL change: every path class of the plan closed after routing with
+  release 1.2's RTL synthesized at 0.8 ns (run ``place-3``);
+* every bench run of release 1.3 at 0.8 ns, sign-off's power run included;
+* new own checks: the worst path of each class of the partition and at each
+  SRAM clock gate's enable (``make path-classes``), and the top's stream
+  ports, spine and port-register clock (``make top-classes``).
+
+Power rises with the clock: 45.8 mW a partition and 284.3 mW in all at TT
+on the bench workload, against 48.0 and 300 mW. Releases 1.2, 1.1 and
+1.0.1 stay buildable and signed off from this repository, and release
+1.2's top now passes without a frozen check (run ``signoff-top-3``).
+
 Release 1.2
 -----------
 

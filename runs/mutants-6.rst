@@ -1,5 +1,5 @@
 mutants-6: the partition's two new survivors of release 1.2
-==========================================================
+===========================================================
 
 Run ``signoff-release-7`` (clean clone of ``a36827c``) drew 30 mutants of
 ``decoder_partition_r12`` and left two survivors that release 1.1's draws
