@@ -181,3 +181,87 @@ Every own check of ``make signoff`` passed:
 Flat hold at FF is +2.5 ps, 4.5 ps below the partition's own +7.0 ps, as
 the flat reading of a block's hold usually is. It is the thinnest margin of
 the release.
+
+Report excerpts
+---------------
+
+The worst setup path of each level at SS in ``func``, from the sign-off run's
+``timing/func/SS/setup.rpt`` (times in ns; the clock trees are cut to their last
+buffer).
+
+.. code-block:: text
+
+   Startpoint: u_chien_forney.slot_odd[3]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_chien_forney.forney_inverse[7]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+        8    6.3756    0.0309    0.0351    0.2042 ^ clockgate$_30/GCLK (ICGx3_ASAP7_75t_L)
+                       0.0309    0.0004    0.2046 ^ u_chien_forney.slot_odd[3]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_L)
+        6    4.3752    0.0271    0.0644    0.2690 v u_chien_forney.slot_odd[3]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L)
+        2    1.1694    0.0216    0.0172    0.2862 ^ _36164_/Y (INVx1_ASAP7_75t_L)
+        2    2.3880    0.0363    0.0404    0.3266 ^ _36165_/Y (AO32x1_ASAP7_75t_L)
+        5    3.3716    0.0505    0.0383    0.3649 ^ _36190_/Y (XNOR2x1_ASAP7_75t_L)
+        1    1.4785    0.0166    0.0325    0.3974 ^ _36193_/Y (AND2x2_ASAP7_75t_L)
+        1    1.5395    0.0279    0.0272    0.4246 ^ _36194_/Y (XNOR2x1_ASAP7_75t_L)
+        2    2.7232    0.0413    0.0327    0.4574 ^ _36195_/Y (XNOR2x1_ASAP7_75t_L)
+        1    1.5247    0.0303    0.0332    0.4905 ^ remap3069/Y (XOR2x1_ASAP7_75t_L)
+        7    4.6570    0.0636    0.0387    0.5292 ^ remap3070/Y (XNOR2x1_ASAP7_75t_L)
+        3    1.8235    0.0303    0.0179    0.5471 v _36197_/Y (INVx1_ASAP7_75t_SL)
+        1    0.7233    0.0127    0.0307    0.5779 v _36227_/Y (OA21x2_ASAP7_75t_L)
+        7    4.3884    0.0318    0.0479    0.6258 v _36231_/Y (AO222x2_ASAP7_75t_SL)
+        1    1.5273    0.0154    0.0287    0.6545 v _36252_/Y (OA21x2_ASAP7_75t_L)
+        8    4.3423    0.0414    0.0376    0.6920 v _36253_/Y (XNOR2x1_ASAP7_75t_L)
+        1    1.5500    0.0144    0.0357    0.7277 v _36287_/Y (AND2x2_ASAP7_75t_L)
+        1    1.5084    0.0259    0.0314    0.7592 v _36288_/Y (XOR2x1_ASAP7_75t_L)
+        2    2.3853    0.0289    0.0361    0.7953 v _36289_/Y (XOR2x1_ASAP7_75t_L)
+        2    2.4997    0.0325    0.0379    0.8332 v _36305_/Y (XOR2x1_ASAP7_75t_L)
+        2    2.1887    0.0280    0.0299    0.8631 v _36325_/Y (XOR2x1_ASAP7_75t_SL)
+        1    0.6124    0.0209    0.0310    0.8941 v _36328_/Y (XOR2x1_ASAP7_75t_L)
+                       0.0209    0.0000    0.8941 v u_chien_forney.forney_inverse[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.8941   data arrival time
+                       0.0241    0.0013    0.9638 ^ u_chien_forney.forney_inverse[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0300    0.9338   clock uncertainty
+                                 0.0114    0.9453   clock reconvergence pessimism
+                                -0.0181    0.9271   library setup time
+                                           0.9271   data required time
+                                          -0.8941   data arrival time
+                                           0.0330   slack (MET)
+
+.. code-block:: text
+
+   Startpoint: u_registers.align_lost_count[2]$_SDFF_PP0_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_registers.align_lost_count[29]$_SDFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+       24   13.8592    0.0241    0.0455    0.3936 ^ clkbuf_leaf_75_clk/Y (BUFx12_ASAP7_75t_L)
+                       0.0242    0.0010    0.3946 ^ u_registers.align_lost_count[2]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        6    4.9815    0.0630    0.0885    0.4830 v u_registers.align_lost_count[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        4    2.7395    0.0359    0.0575    0.5405 v _16092_/Y (OR5x1_ASAP7_75t_SL)
+        3    1.6800    0.0224    0.0348    0.5753 v _16093_/Y (OR3x1_ASAP7_75t_SL)
+        4    2.5009    0.0189    0.0342    0.6095 v remap2222/Y (OR2x2_ASAP7_75t_L)
+        3    2.0111    0.0245    0.0338    0.6433 v remap2246/Y (OR3x1_ASAP7_75t_SL)
+        4    3.3076    0.0237    0.0367    0.6800 v _16097_/Y (OR2x2_ASAP7_75t_L)
+        4    2.7066    0.0197    0.0356    0.7155 v remap2281/Y (OR2x2_ASAP7_75t_L)
+        4    2.8846    0.0203    0.0349    0.7504 v remap2302/Y (OR2x2_ASAP7_75t_L)
+        5    3.5677    0.0233    0.0368    0.7872 v remap2329/Y (OR2x2_ASAP7_75t_L)
+        3    2.1138    0.0173    0.0332    0.8204 v remap2341/Y (OR2x2_ASAP7_75t_L)
+        4    3.2155    0.0228    0.0353    0.8556 v _16104_/Y (OR2x2_ASAP7_75t_L)
+        4    2.8738    0.0204    0.0355    0.8911 v remap2372/Y (OR2x2_ASAP7_75t_L)
+        3    2.0485    0.0170    0.0326    0.9237 v remap2395/Y (OR2x2_ASAP7_75t_L)
+        4    3.0571    0.0223    0.0348    0.9585 v _16109_/Y (OR2x2_ASAP7_75t_L)
+        4    2.4329    0.0186    0.0340    0.9925 v remap2409/Y (OR2x2_ASAP7_75t_L)
+        3    2.2228    0.0191    0.0328    1.0253 v _16111_/Y (OR2x2_ASAP7_75t_L)
+        2    1.5832    0.0238    0.0177    1.0430 ^ _16225_/Y (INVx1_ASAP7_75t_L)
+        1    0.6109    0.0168    0.0343    1.0773 ^ _16228_/Y (AO33x2_ASAP7_75t_L)
+                       0.0168    0.0000    1.0774 ^ u_registers.align_lost_count[29]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                                           1.0774   data arrival time
+       23   10.9976    0.0210    0.0378    1.1460 ^ clkbuf_leaf_63_clk/Y (BUFx12_ASAP7_75t_L)
+                       0.0211    0.0005    1.1465 ^ u_registers.align_lost_count[29]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0300    1.1165   clock uncertainty
+                                 0.0351    1.1515   clock reconvergence pessimism
+                                -0.0235    1.1280   library setup time
+                                           1.1280   data required time
+                                          -1.0774   data arrival time
+                                           0.0507   slack (MET)
