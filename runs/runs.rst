@@ -249,6 +249,56 @@ tree that the run was made from.
      - 0
      - 0
      - 2,800
+   * - ``place-3``
+     - 19f3796
+     - partition, release 1.3
+     - release 1.2's RTL at 0.8 ns, placement to final, views and GDS
+     - +21.4 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 6,059
+   * - ``place-3``
+     - 19f3796
+     - top, release 1.3
+     - at 0.8 ns on release 1.3's partitions, placement to final and GDS
+     - +45.1 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 2,780
+   * - ``signoff-top-3``
+     - 1d83ca7
+     - top, release 1.2
+     - whole sign-off without a frozen check, and ``--release``
+     - +170.9 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 2,800
+   * - ``signoff-release-8``
+     - 1147052
+     - partition, release 1.3
+     - final, GDS, whole sign-off at 0.8 ns
+     - +33.0 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 0
+     - 0
+     - 6,059
+   * - ``signoff-release-8``
+     - 1147052
+     - top, release 1.3
+     - final, GDS, whole sign-off at 0.8 ns
+     - +50.7 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 2,780
 
 Records:
 
@@ -300,3 +350,9 @@ Records:
    signoff-release-7
    release-4
    handoff-1.2
+   place-3
+   mutants-6
+   signoff-release-8
+   signoff-top-3
+   release-5
+   handoff-1.3
