@@ -109,7 +109,7 @@ same cone (power table, squaring and three products) came out faster, and
 it keeps about 30 ps at every stage of the layout. The Forney
 inverse is the partition's worst class after routing. No class needs a
 register moved or a precomputation, so release 1.3 changes no RTL:
-``rtl/r13`` stays empty and its designs name release 1.2's sources.
+its designs name release 1.2's sources and there is no ``rtl/r13``.
 
 SRAM clock gates after the first tree (design review finding D3):
 
