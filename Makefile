@@ -2,13 +2,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 # RELEASES
-# Release 1.3, release 1.2's decoder at 0.8 ns laid out anew, is the default
-# and builds in build/r13 with constraints of its own. Release 1.2, a
+# Release 1.3.1, release 1.3 with the own syndrome update and the frame
+# arbiter of the syndrome memory mended, is the default and builds in
+# build/r131 with release 1.3's constraints and layout settings. Release 1.3,
+# release 1.2's decoder at 0.8 ns laid out anew, builds in build/r13. Release 1.2, a
 # metal-only change of release 1.1's routed partition, builds in build/r12
 # and starts from release 1.1's layout, which builds in build/r11 (make
 # RELEASE=1.2 or 1.1 TARGET). Release 1.0.1 keeps its configurations,
 # sources and rules and builds in build/ itself: make RELEASE=1.0.1 TARGET.
-RELEASE ?= 1.3
+RELEASE ?= 1.3.1
 ifeq ($(RELEASE),1.0.1)
 BUILD_DIR ?= build
 CONFIG_SUFFIX :=
@@ -30,8 +32,16 @@ CONSTRAINTS_DIR := constraints/r13
 SYNTH_SDC_PARTITION := constraints/drivers.sdc $(CONSTRAINTS_DIR)/decoder_partition.func.sdc
 SYNTH_SDC_TOP := constraints/drivers.sdc $(CONSTRAINTS_DIR)/staircase_decoder.func.sdc
 SDC_DEPENDENCIES := constraints/drivers.sdc $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+else ifeq ($(RELEASE),1.3.1)
+BUILD_DIR ?= build/r131
+CONFIG_SUFFIX := _r131
+export FLOW_VARIANT := r13
+CONSTRAINTS_DIR := constraints/r13
+SYNTH_SDC_PARTITION := constraints/drivers.sdc $(CONSTRAINTS_DIR)/decoder_partition.func.sdc
+SYNTH_SDC_TOP := constraints/drivers.sdc $(CONSTRAINTS_DIR)/staircase_decoder.func.sdc
+SDC_DEPENDENCIES := constraints/drivers.sdc $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 else
-$(error RELEASE is 1.3, 1.2, 1.1 or 1.0.1, not '$(RELEASE)')
+$(error RELEASE is 1.3.1, 1.3, 1.2, 1.1 or 1.0.1, not '$(RELEASE)')
 endif
 # The folder of the release's constraints, for the checks that read them.
 export CONSTRAINTS_DIR ?= constraints
@@ -141,7 +151,7 @@ OMISSION_RUN_LIMIT_S ?= 300
 # Release 1.1 carries the late change, so it runs the ECO's cases, and
 # releases 1.2 and 1.3 run release 1.2's. The model takes the release's
 # decoding radii.
-OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)$(if $(filter 1.2 1.3,$(RELEASE)),+cases=tests/cases/r12)
+OMISSION_CASES := $(if $(filter 1.1,$(RELEASE)),+cases=tests/cases/eco)$(if $(filter 1.2 1.3,$(RELEASE)),+cases=tests/cases/r12)$(if $(filter 1.3.1,$(RELEASE)),+cases=tests/cases/r131)
 
 .PHONY: bench-omissions
 bench-omissions:

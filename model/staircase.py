@@ -30,7 +30,7 @@ FINAL_PASS = 4
 # Decoding radius of passes 1 to 4 in each release. Release 1.0.1 has its
 # late change only as a patch, and its RTL decodes to radius four throughout.
 # Release 1.3 is release 1.2 at a faster clock.
-RADII = {"1.0.1": (4, 4, 4, 4), "1.1": (4, 4, 4, 3), "1.2": (4, 3, 4, 3), "1.3": (4, 3, 4, 3)}
+RADII = {"1.0.1": (4, 4, 4, 4), "1.1": (4, 4, 4, 3), "1.2": (4, 3, 4, 3), "1.3": (4, 3, 4, 3), "1.3.1": (4, 3, 4, 3)}
 
 # FIELD
 

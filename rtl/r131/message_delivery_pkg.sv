@@ -1,0 +1,122 @@
+// Flight times of correction messages and open own updates, for simulation checks.
+package message_delivery_pkg;
+`ifndef SYNTHESIS
+
+  localparam int PARTITIONS = 6;
+  localparam int BUDGET = 7;
+  localparam int QUIET_CYCLES = 64;
+
+  typedef struct {
+    longint unsigned sent;
+    int              source;
+    int              dest;
+    bit              marker;
+    bit              met;
+    logic [22:0]     key;
+  } flight_t;
+
+  // MESSAGES ON THEIR WAY
+  // A message meets another when it is sent while its source still has one on
+  // its way, or while one is on its way to its destination, or when another
+  // is sent to its destination before it is written. A marker counts as one
+  // message to each partition.
+  flight_t         flights [$];
+  longint unsigned quiet_until = 0;
+  int unsigned     delivered = 0;
+  int unsigned     lone = 0;
+  int unsigned     longest = 0;
+
+  // SENT
+  // The cycle in which the correction unit puts the message into its
+  // transmit queue.
+  function automatic void send(longint unsigned cycle, int source, logic [31:0] data);
+    bit      marker;
+    bit      busy;
+    flight_t flight;
+    marker = data[31:30] == 2'd2;
+    busy = 1'b0;
+    foreach (flights[index])
+      busy |= flights[index].source == source;
+    for (int dest = 0; dest < PARTITIONS; dest++) begin
+      if (marker || int'(data[6:4]) == dest) begin
+        flight.sent = cycle;
+        flight.source = source;
+        flight.dest = dest;
+        flight.marker = marker;
+        flight.key = data[29:7];
+        flight.met = busy;
+        foreach (flights[index]) begin
+          if (flights[index].dest == dest) begin
+            flights[index].met = 1'b1;
+            flight.met = 1'b1;
+          end
+        end
+        flights.push_back(flight);
+      end
+    end
+  endfunction
+
+  // GRANTED
+  // Called in the cycle in which the destination's syndrome memory grants the
+  // message, which writes it two cycles later. Gives the cycles from sent to
+  // written for a message that met no other, 0 for one that did, and -1 for
+  // a grant that matches no message sent.
+  function automatic int grant(longint unsigned cycle, int dest, logic [22:0] key);
+    flight_t flight;
+    int      cycles;
+    foreach (flights[index]) begin
+      if (flights[index].dest == dest && !flights[index].marker && flights[index].key == key) begin
+        flight = flights[index];
+        flights.delete(index);
+        delivered++;
+        if (flight.met)
+          return 0;
+        cycles = int'(cycle + 2 - flight.sent);
+        lone++;
+        if (cycles > int'(longest))
+          longest = cycles;
+        return cycles;
+      end
+    end
+    return (cycle < quiet_until) ? 0 : -1;
+  endfunction
+
+  // A marker leaves the destination's receive queue.
+  function automatic bit take_marker(longint unsigned cycle, int dest);
+    foreach (flights[index]) begin
+      if (flights[index].dest == dest && flights[index].marker) begin
+        flights.delete(index);
+        return 1'b1;
+      end
+    end
+    return cycle < quiet_until;
+  endfunction
+
+  // OWN UPDATES
+  // An applied decode holds its entry open from the decision until its own
+  // update and any residual have been granted. No pass may read it before.
+  int own_open [PARTITIONS][128];
+
+  function automatic void own_opened(int part, int entry, int count);
+    own_open[part][entry] += count;
+  endfunction
+
+  function automatic void own_closed(int part, int entry);
+    own_open[part][entry]--;
+  endfunction
+
+  function automatic bit own_settled(int part, int entry);
+    return own_open[part][entry] == 0;
+  endfunction
+
+  // A reset or flush empties the queues. Grants and markers that match nothing
+  // are then expected for a while.
+  function automatic void clear(longint unsigned cycle);
+    flights.delete();
+    foreach (own_open[part, entry])
+      own_open[part][entry] = 0;
+    quiet_until = cycle + QUIET_CYCLES;
+  endfunction
+
+`endif
+endpackage
