@@ -420,7 +420,7 @@ module correction_unit
     check_cycle <= check_cycle + 1;
     if (check_armed && !rst && !flush) begin
       if (tx_valid)
-        message_delivery_pkg::send(check_cycle, int'(part_id), tx_data);
+        message_delivery_pkg::send(check_cycle, int'(part_id), tx_data, tx_free != 6'd32);
       if (own_decide)
         message_delivery_pkg::own_opened(int'(part_id), int'({own_slot, token_q.index}), 2);
       if (power_valid && power_last)

@@ -16,10 +16,10 @@ package message_delivery_pkg;
   } flight_t;
 
   // MESSAGES ON THEIR WAY
-  // A message meets another when it is sent while its source still has one on
-  // its way, or while one is on its way to its destination, or when another
-  // is sent to its destination before it is written. A marker counts as one
-  // message to each partition.
+  // A message meets another when it is sent while its source's transmit queue
+  // still holds one, or while one is on its way to its destination, or when
+  // another is sent to its destination before it is written. A marker counts
+  // as one message to each partition.
   flight_t         flights [$];
   longint unsigned quiet_until = 0;
   int unsigned     delivered = 0;
@@ -27,24 +27,22 @@ package message_delivery_pkg;
   int unsigned     longest = 0;
 
   // SENT
-  // The cycle in which the correction unit puts the message into its
-  // transmit queue.
-  function automatic void send(longint unsigned cycle, int source, logic [31:0] data);
+  // Called in the cycle in which the correction unit puts the message into
+  // its transmit queue. Into an empty queue it leaves at once and stands in
+  // the partition's output register in the next cycle, where the delivery
+  // budget starts (specification, "Decoder pipeline").
+  function automatic void send(longint unsigned cycle, int source, logic [31:0] data, bit queued);
     bit      marker;
-    bit      busy;
     flight_t flight;
     marker = data[31:30] == 2'd2;
-    busy = 1'b0;
-    foreach (flights[index])
-      busy |= flights[index].source == source;
     for (int dest = 0; dest < PARTITIONS; dest++) begin
       if (marker || int'(data[6:4]) == dest) begin
-        flight.sent = cycle;
+        flight.sent = cycle + 1;
         flight.source = source;
         flight.dest = dest;
         flight.marker = marker;
         flight.key = data[29:7];
-        flight.met = busy;
+        flight.met = queued;
         foreach (flights[index]) begin
           if (flights[index].dest == dest) begin
             flights[index].met = 1'b1;
@@ -81,15 +79,21 @@ package message_delivery_pkg;
     return (cycle < quiet_until) ? 0 : -1;
   endfunction
 
-  // A marker leaves the destination's receive queue.
+  // A marker leaves the destination's receive queue. The crossbar sends one
+  // when every source has one at its head, so it takes one of each source.
   function automatic bit take_marker(longint unsigned cycle, int dest);
-    foreach (flights[index]) begin
-      if (flights[index].dest == dest && flights[index].marker) begin
-        flights.delete(index);
-        return 1'b1;
+    int found;
+    found = 0;
+    for (int source = 0; source < PARTITIONS; source++) begin
+      foreach (flights[index]) begin
+        if (flights[index].dest == dest && flights[index].source == source && flights[index].marker) begin
+          flights.delete(index);
+          found++;
+          break;
+        end
       end
     end
-    return cycle < quiet_until;
+    return found == PARTITIONS || cycle < quiet_until;
   endfunction
 
   // OWN UPDATES
