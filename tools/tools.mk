@@ -55,7 +55,7 @@ endef
 # Releases 1.1 and 1.2 have clock gates in place of enable multiplexers.
 # Their hints, beside the stages, let the equivalence check read each gate
 # as the enable that it replaced.
-PARTITION_CLOCK_GATING ?= $(if $(filter 1.1 1.2 1.3,$(RELEASE)),1,0)
+PARTITION_CLOCK_GATING ?= $(if $(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),1,0)
 PARTITION_SYNTH_OPTIONS = $(if $(PARTITION_PARAMS),-params '$(PARTITION_PARAMS)') \
   $(if $(filter 1,$(PARTITION_CLOCK_GATING)),-clock_gating 1)
 
