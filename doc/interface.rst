@@ -145,8 +145,9 @@ ignored.
 
 On a loss of alignment the decoder discards every block that it holds, counts
 the loss and sets the status bit. A block that is leaving at that moment is
-cut: ``out_valid`` falls D0 cycles after the cycle of the loss at the ingest
-port, and none of the other blocks held leaves with ``out_valid`` high.
+cut, with ``out_valid`` low from the D0-th cycle after the cycle of the loss
+at the ingest port. None of the other blocks held leaves with ``out_valid``
+high.
 If the loss was an ``in_start``, that cycle is grid cycle 0 of a new grid and
 its block is received normally. Otherwise the decoder waits for the next
 ``in_start`` with ``in_valid``.
@@ -173,8 +174,9 @@ Register port
 
 The register port runs on ``mgmt_clk`` with a four-phase handshake:
 
-1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
-   raises ``reg_req``, holding all of them until ``reg_ack`` rises.
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` no later
+   than the ``mgmt_clk`` cycle in which it raises ``reg_req``, and holds all
+   of them until ``reg_ack`` rises.
 2. The decoder performs the access in the core domain and raises
    ``reg_ack``. After a read ``reg_rdata`` is valid from the cycle in which
    ``reg_ack`` is high, and stays valid until ``reg_req`` falls.
@@ -182,9 +184,10 @@ The register port runs on ``mgmt_clk`` with a four-phase handshake:
 4. The decoder lowers ``reg_ack``. The host may start the next transfer once
    it has seen ``reg_ack`` low.
 
-A transfer takes about 2 ``mgmt_clk`` cycles and 3 ``clk`` cycles each way
-for the synchronizers. Addresses that are not in the map read as zero and
-ignore writes. ``reg_addr[1:0]`` is ignored.
+With both domains out of reset, ``reg_ack`` follows each edge of ``reg_req``
+within 3 ``mgmt_clk`` cycles plus 3 ``clk`` cycles, counted from the
+``mgmt_clk`` edge at which the port takes it. Addresses that are not in the
+map read as zero and ignore writes. ``reg_addr[1:0]`` is ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -200,7 +203,9 @@ ignore writes. ``reg_addr[1:0]`` is ignored.
    * - 0x04
      - ``STATUS``
      - R/W1C
-     - bit 0 aligned (R), bit 1 alignment lost since cleared (W1C)
+     - bit 0 aligned (R), 1 from the first ``in_start`` with ``in_valid``
+       until a loss that is not an ``in_start``, idle periods included. Bit 1
+       alignment lost since cleared (W1C).
    * - 0x08
      - ``SCRATCH``
      - R/W
@@ -236,7 +241,8 @@ ignore writes. ``reg_addr[1:0]`` is ignored.
    * - 0x2C
      - ``SKIPPED``
      - R
-     - codewords skipped at the final pass cut-off
+     - codewords skipped at the pass 4 cut-off or in a pass ended by a third
+       command
    * - 0x30
      - ``DROPPED``
      - R
@@ -247,9 +253,8 @@ ignore writes. ``reg_addr[1:0]`` is ignored.
      - losses of alignment
    * - 0x38
      - ``WBQ_HIGH``
-     - R/W1C
-     - highest write-back queue occupancy seen in any partition; any write
-       clears it
+     - R, any write clears
+     - highest write-back queue occupancy seen in any partition
 
 Counters are 32 bits, wrap, and are cleared by the core reset only.
 
@@ -266,10 +271,11 @@ Resets and the register port
 A reset of one domain alone:
 
 * Core reset: decoding stops, every block held is discarded, the grid is lost
-  and the counters clear. ``out_valid`` is low from the reset until the first
-  block received after it leaves. The register port does not answer while the
-  core is in reset: a request that is high waits, and is served after the
-  reset ends with the values after reset.
+  and the counters, ``SCRATCH``, ``STATUS`` and ``WBQ_HIGH`` clear.
+  ``out_valid`` is low from the seventh ``clk`` edge after ``rst_n`` falls
+  until the first block received after the reset leaves. The register port
+  does not answer while the core is in reset: a request that is high waits,
+  and is served after the reset ends with the values after reset.
 * Management reset: ``reg_ack`` and ``reg_rdata`` clear, and a request in
   progress is abandoned. After the reset the port takes no request until it
   has seen the core's acknowledge low, which needs the core out of reset:
@@ -281,6 +287,9 @@ A read that overlaps a core reset returns either the value before the reset
 (when the core had acknowledged it before the reset) or the value after the
 reset. Never a mix of the two.
 
+``mgmt_clk`` may stop between transfers, and ``clk`` while no block is held.
+A request raised while ``clk`` is stopped is served once it runs.
+
 Minimum reset lengths: ``rst_n`` low for 8 ``clk`` cycles, ``mgmt_rst_n`` low
 for 4 ``mgmt_clk`` cycles. Each domain's clock must run while its reset is
 low. The first access may start in the first ``mgmt_clk`` cycle after
@@ -291,6 +300,16 @@ request raised earlier waits and is served after it.
 
 Collisions
 ----------
+
+An access acts on the ``clk`` edge after the one at which the synchronized
+request rises (the third ``clk`` edge after the ``mgmt_clk`` edge at which the
+port takes the request, or the fourth when a ``clk`` edge follows that edge
+too closely for the synchronizer), and an event reaches its register on the
+``clk`` edge that begins the third cycle after a loss or a block's last beat
+at the ingest port (``ALIGN_LOST``, ``STATUS``, ``BLOCKS``) and the fifth
+after a read's slot (``DECODED``, ``STALLS``, ``LATE``), the cycle that ends a
+pass (``SKIPPED``) or a decode's decision (``CORRECTED``, ``FAILED``,
+``SYMBOLS``).
 
 .. list-table::
    :header-rows: 1

@@ -183,7 +183,7 @@ synchronizer, with one more register stage in each partition.
      - leaves alone
    * - core (``rst_n``)
      - grid, alignment, window, every pipeline, queue, credit and counter,
-       core-side request synchronizer
+       ``SCRATCH``, ``STATUS``, ``WBQ_HIGH``, core-side request synchronizer
      - row store and syndrome memory contents (never read before written),
        core-side acknowledge and read-data hold registers (cleared by the
        four-phase protocol)
@@ -501,9 +501,32 @@ Without contention every message is written 7 cycles after it leaves its
 source, and every marker arrives before the slot of the pass that waits for
 it. Under contention messages wait in the crossbar, sources without credit
 stall their decoders, and an adjacent pass starts late. A late start does not
-change the result. Only pass 4 skips codewords, and only after 496, so the
-output delay never moves. Counters record stall cycles, late passes, skipped
+change the result. Pass 4 skips the codewords that it has not read by 496, and
+a pass ended by a third command skips the rest of its codewords, so the output
+delay never moves. Counters record stall cycles, late passes, skipped
 codewords and dropped write-backs.
+
+No pass starts late and nothing is skipped or dropped while each decode sends
+at most one message to any one partition, the six decodes of any 8-cycle frame
+(codewords ``6m`` to ``6m + 5`` of a pass) send at most three to any one
+partition, and no partition takes more than 96 incoming and 8 local
+write-backs in a block period. The syndrome memory takes at least five
+messages a frame, since only the pass read and the own and engine updates, one
+slot a frame each, come ahead of a message, but the markers set the message
+figures lower:
+
+* With no messages from a pass's last reads, their combined marker reaches
+  each partition's barrier about seven cycles before the next pass's slot,
+  and the messages of those reads go ahead of it.
+* A crossbar queue holds two entries and a credit takes five cycles to
+  return, so a third message from one source to one destination waits, and
+  the source's marker with it. A last read of pass 3 whose four corrections
+  all go to one partition is enough to start pass 4 late.
+
+The row store issues at least 12 write-backs in every 36 cycles (24 issue
+cycles, at half rate when all go to one bank), 192 a block period, so the
+write-back figures keep both queues from filling, and the 8 local entries hold
+a period's local write-backs even with none issued.
 
 The reference model describes the decode without skips or drops, and can
 repeat a given list of them. A monitor bound into the decoder logs each
@@ -708,7 +731,8 @@ registered inside the partition.
    * - ``stat_skip``
      - out
      - 5
-     - codewords skipped at the pass 4 cut-off
+     - codewords skipped at the pass 4 cut-off or in a pass ended by a third
+       command
    * - ``stat_drop``
      - out
      - 1
