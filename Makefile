@@ -4,7 +4,7 @@ SHELL := /bin/bash
 # RELEASES
 # Release 1.3.1, release 1.3 with the own syndrome update and the frame
 # arbiter of the syndrome memory mended, is the default and builds in
-# build/r131 with release 1.3's constraints and layout settings. Release 1.3,
+# build/r131 with release 1.3's constraints. Release 1.3,
 # release 1.2's decoder at 0.8 ns laid out anew, builds in build/r13. Release 1.2, a
 # metal-only change of release 1.1's routed partition, builds in build/r12
 # and starts from release 1.1's layout, which builds in build/r11 (make
@@ -35,7 +35,7 @@ SDC_DEPENDENCIES := constraints/drivers.sdc $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 else ifeq ($(RELEASE),1.3.1)
 BUILD_DIR ?= build/r131
 CONFIG_SUFFIX := _r131
-export FLOW_VARIANT := r13
+export FLOW_VARIANT := r131
 CONSTRAINTS_DIR := constraints/r13
 SYNTH_SDC_PARTITION := constraints/drivers.sdc $(CONSTRAINTS_DIR)/decoder_partition.func.sdc
 SYNTH_SDC_TOP := constraints/drivers.sdc $(CONSTRAINTS_DIR)/staircase_decoder.func.sdc
@@ -124,7 +124,7 @@ units:
 	BUILD_DIR=$(BUILD_DIR)/units_mem bash tests/units/run_mem.sh
 	BUILD_DIR=$(BUILD_DIR)/units_ctl bash tests/units/run_ctl.sh
 	bash tests/units/run_top.sh
-ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),)
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_r11 R11_DIR=$(CURDIR)/rtl/r11 UNITS=chien_forney bash tests/units/run.sh
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_mem_r11 R11_DIR=$(CURDIR)/rtl/r11 bash tests/units/run_mem.sh mem_syndrome_memory mem_table_forms
 endif
@@ -579,7 +579,7 @@ endif
 # Macros outlined and named at both levels, and the partition's placement
 # density, written to doc/images/.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
-PICTURE_DIR := $(if $(filter 1.1 1.2 1.3,$(RELEASE)),doc/images/r$(subst .,,$(RELEASE)),doc/images)
+PICTURE_DIR := $(if $(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),doc/images/r$(subst .,,$(RELEASE)),doc/images)
 .PHONY: pictures picture-partition-final picture-top-final
 pictures: picture-partition-final picture-top-final
 
@@ -826,7 +826,7 @@ area-by-unit: synth-units synth-partition synth-top
 	  --report $(LAYOUT_BUILD_DIR)/signoff/$(TOP_CONFIG)/report.json --out $(UNIT_BUILD_DIR)/$(TOP)
 
 # WHOLE SIGN-OFF
-# Releases 1.3 and 1.1: both levels from a clean checkout to GDS, the whole sign-off
+# Releases 1.3.1, 1.3 and 1.1: both levels from a clean checkout to GDS, the whole sign-off
 # run of each and the project's own checks. Release 1.0.1: every level of
 # the frozen design and of the ECO the same way. A top runs after its
 # partition, since its levels check reads that verdict; release 1.0.1's
@@ -888,7 +888,7 @@ ifeq ($(RELEASE),1.0.1)
 OWN_CHECKS += flat-timing-eco check-eco-budget
 else ifeq ($(RELEASE),1.1)
 OWN_CHECKS += scan-partition-final hold-buffers
-else ifeq ($(RELEASE),1.3)
+else ifneq ($(filter 1.3 1.3.1,$(RELEASE)),)
 OWN_CHECKS += scan-partition-final hold-buffers path-classes top-classes
 endif
 own-checks: $(OWN_CHECKS)

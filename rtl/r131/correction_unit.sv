@@ -226,9 +226,9 @@ module correction_unit
   // An applied decode changes its own entry by the sum of its corrections'
   // syndrome changes. The own update leaves at the decision with the
   // syndromes that the pass read, which is that sum whenever the corrections
-  // reach a codeword. The sum itself is formed as the messages are sent, three
-  // stages behind, and the residual, read syndromes plus sum, follows as a
-  // second update into the same entry when it is not zero.
+  // reach a codeword. The sum itself is formed as the messages are sent, and
+  // two cycles after the last one the residual, read syndromes plus sum,
+  // follows as a second update into the same entry when it is not zero.
   function automatic logic [255:0][7:0] build_position_table();
     logic [255:0][7:0] table_value;
     logic [7:0]        value;
@@ -243,15 +243,25 @@ module correction_unit
   // alpha^-(191 - k) for position k, whose powers give the eight syndromes
   localparam logic [255:0][7:0] POSITION_BASE = build_position_table();
 
-  function automatic logic [63:0] base_powers(input logic [7:0] power_1);
+  // v * c^j for j = 8 down to 1, one byte each, from eight products
+  function automatic logic [63:0] scaled_powers(input logic [7:0] power_1, input logic [7:0] value);
     logic [7:0] power_2;
-    logic [7:0] power_3;
     logic [7:0] power_4;
+    logic [7:0] power_8;
+    logic [7:0] scaled_1;
+    logic [7:0] scaled_2;
+    logic [7:0] scaled_3;
+    logic [7:0] scaled_4;
     power_2 = gf_square(power_1);
-    power_3 = gf_mul_unrolled(power_1, power_2);
     power_4 = gf_square(power_2);
-    return {power_1, power_2, power_3, power_4, gf_mul_unrolled(power_1, power_4),
-            gf_square(power_3), gf_mul_unrolled(power_3, power_4), gf_square(power_4)};
+    power_8 = gf_square(power_4);
+    scaled_1 = gf_mul_unrolled(value, power_1);
+    scaled_2 = gf_mul_unrolled(value, power_2);
+    scaled_3 = gf_mul_unrolled(scaled_1, power_2);
+    scaled_4 = gf_mul_unrolled(value, power_4);
+    return {scaled_1, scaled_2, scaled_3, scaled_4, gf_mul_unrolled(scaled_1, power_4),
+            gf_mul_unrolled(scaled_2, power_4), gf_mul_unrolled(scaled_3, power_4),
+            gf_mul_unrolled(value, power_8)};
   endfunction
 
   logic        change_entry;
@@ -261,29 +271,21 @@ module correction_unit
   logic [7:0]  base_q;
   logic [7:0]  base_value_q;
   logic [6:0]  base_addr_q;
-  logic        power_valid;
-  logic        power_first;
-  logic        power_last;
-  logic [63:0] power_q;
-  logic [7:0]  power_value_q;
-  logic [6:0]  power_addr_q;
   logic [63:0] change_product;
   logic [63:0] change_total;
   logic [63:0] change_sum_q;
   logic [63:0] change_read_q;
   logic        own_decide;
+  logic        change_done;
   logic        own_residual;
 
   assign change_entry = busy_q & (entry_q < message_count);
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flush)
       base_valid <= 1'b0;
-      power_valid <= 1'b0;
-    end else begin
+    else
       base_valid <= change_entry;
-      power_valid <= base_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -296,23 +298,11 @@ module correction_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (base_valid) begin
-      power_first <= base_first;
-      power_last <= base_last;
-      power_q <= base_powers(base_q);
-      power_value_q <= base_value_q;
-      power_addr_q <= base_addr_q;
-    end
-  end
-
-  for (genvar root = 0; root < 8; root++) begin : g_change
-    assign change_product[8*root +: 8] = gf_mul_unrolled(power_q[8*root +: 8], power_value_q);
-  end
+  assign change_product = scaled_powers(base_q, base_value_q);
 
   assign own_decide = decide_q & apply_q;
-  assign change_total = (power_first ? change_read_q : change_sum_q) ^ change_product;
-  assign own_residual = power_valid & power_last & (change_total != 64'd0);
+  assign change_total = (base_first ? change_read_q : change_sum_q) ^ change_product;
+  assign own_residual = change_done & (change_sum_q != 64'd0);
 
   always_ff @(posedge clk) begin
     if (own_decide)
@@ -320,8 +310,15 @@ module correction_unit
   end
 
   always_ff @(posedge clk) begin
-    if (power_valid)
+    if (base_valid)
       change_sum_q <= change_total;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      change_done <= 1'b0;
+    else
+      change_done <= base_valid & base_last;
   end
 
   // OWN UPDATE QUEUE
@@ -355,6 +352,13 @@ module correction_unit
     end
   end
 
+  logic [6:0]  own_addr_in;
+  logic [63:0] own_delta_in;
+
+  assign own_addr_in = own_decide ? {own_slot, token_q.index} : base_addr_q;
+  assign own_delta_in = own_decide ? syndrome_entry[syndrome_read]
+                      : own_fold ? own_delta_entry[own_tail] ^ change_sum_q : change_sum_q;
+
   for (genvar slot = 0; slot < OWN_DEPTH; slot++) begin : g_own
     logic        entry_clk;
     logic [6:0]  addr;
@@ -368,15 +372,8 @@ module correction_unit
     );
 
     always_ff @(posedge entry_clk) begin
-      if (own_decide) begin
-        addr <= {own_slot, token_q.index};
-        delta <= syndrome_entry[syndrome_read];
-      end else if (own_fold) begin
-        delta <= delta ^ change_total;
-      end else begin
-        addr <= power_addr_q;
-        delta <= change_total;
-      end
+      addr <= own_addr_in;
+      delta <= own_delta_in;
     end
 
     assign own_addr_entry[slot] = addr;
@@ -423,8 +420,8 @@ module correction_unit
         message_delivery_pkg::send(check_cycle, int'(part_id), tx_data, tx_free != 6'd32);
       if (own_decide)
         message_delivery_pkg::own_opened(int'(part_id), int'({own_slot, token_q.index}), 2);
-      if (power_valid && power_last)
-        message_delivery_pkg::own_opened(int'(part_id), int'(power_addr_q), (own_residual && !own_fold) ? 0 : -1);
+      if (change_done)
+        message_delivery_pkg::own_opened(int'(part_id), int'(base_addr_q), (own_residual && !own_fold) ? 0 : -1);
     end
   end
 
