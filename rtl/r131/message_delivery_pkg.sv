@@ -56,10 +56,9 @@ package message_delivery_pkg;
 
   // GRANTED
   // Called in the cycle in which the destination's syndrome memory grants the
-  // message, which writes it two cycles later. Gives the cycles from sent to
-  // written for a message that met no other, 0 for one that did, and -1 for
-  // a grant that matches no message sent.
-  function automatic int grant(longint unsigned cycle, int dest, logic [22:0] key);
+  // message, which writes it two cycles later. A message that met no other
+  // must be written within the budget.
+  function automatic void grant(longint unsigned cycle, int dest, logic [22:0] key);
     flight_t flight;
     int      cycles;
     foreach (flights[index]) begin
@@ -67,21 +66,26 @@ package message_delivery_pkg;
         flight = flights[index];
         flights.delete(index);
         delivered++;
-        if (flight.met)
-          return 0;
-        cycles = int'(cycle + 2 - flight.sent);
-        lone++;
-        if (cycles > int'(longest))
-          longest = cycles;
-        return cycles;
+        if (!flight.met) begin
+          cycles = int'(cycle + 2 - flight.sent);
+          lone++;
+          if (cycles > int'(longest))
+            longest = cycles;
+          assert (cycles <= BUDGET)
+            else $error("message delivery: partition %0d wrote a message from partition %0d %0d cycles after it left, with no other message on its way",
+                        dest, flight.source, cycles);
+        end
+        return;
       end
     end
-    return (cycle < quiet_until) ? 0 : -1;
+    assert (cycle < quiet_until)
+      else $error("message delivery: partition %0d granted a message into entry %0d that no partition sent", dest,
+                  key[22:16]);
   endfunction
 
   // A marker leaves the destination's receive queue. The crossbar sends one
   // when every source has one at its head, so it takes one of each source.
-  function automatic bit take_marker(longint unsigned cycle, int dest);
+  function automatic void take_marker(longint unsigned cycle, int dest);
     int found;
     found = 0;
     for (int source = 0; source < PARTITIONS; source++) begin
@@ -93,7 +97,8 @@ package message_delivery_pkg;
         end
       end
     end
-    return found == PARTITIONS || cycle < quiet_until;
+    assert (found == PARTITIONS || cycle < quiet_until)
+      else $error("message delivery: partition %0d took a marker that only %0d partitions sent", dest, found);
   endfunction
 
   // OWN UPDATES
@@ -109,8 +114,9 @@ package message_delivery_pkg;
     own_open[part][entry]--;
   endfunction
 
-  function automatic bit own_settled(int part, int entry);
-    return own_open[part][entry] == 0;
+  function automatic void own_read(int part, int entry);
+    assert (own_open[part][entry] == 0)
+      else $error("message delivery: partition %0d reads entry %0d before its own update was granted", part, entry);
   endfunction
 
   // A reset or flush empties the queues. Grants and markers that match nothing

@@ -153,17 +153,13 @@ module message_rx (
   end
   // MARKERS TAKEN
   longint unsigned check_cycle;
-  bit              marker_sent;
 
   initial check_cycle = 0;
 
   always_ff @(posedge clk) begin
     check_cycle <= check_cycle + 1;
-    if (check_armed && !rst && !flush && marker_valid) begin
-      marker_sent = message_delivery_pkg::take_marker(check_cycle, int'(part_id));
-      assert (marker_sent)
-        else $error("message_rx: marker taken, but no partition sent one");
-    end
+    if (check_armed && !rst && !flush && marker_valid)
+      message_delivery_pkg::take_marker(check_cycle, int'(part_id));
   end
 
   // CHECKS

@@ -252,10 +252,10 @@ module syndrome_memory
       check_armed <= 1'b1;
   end
   // DELIVERY
-  // Every message that met no other on its way must be written within the
-  // budget of the decoder pipeline (specification, "Decoder pipeline").
+  // Each message that met no other on its way must be written within the
+  // budget of the decoder pipeline (specification, "Decoder pipeline"), and
+  // no pass may read an entry whose own update is still open.
   longint unsigned check_cycle;
-  int              delivery;
 
   initial check_cycle = 0;
 
@@ -266,16 +266,10 @@ module syndrome_memory
     end else if (check_armed) begin
       if (own_grant)
         message_delivery_pkg::own_closed(int'(part_id), int'(own_addr));
-      assert (!read_grant || message_delivery_pkg::own_settled(int'(part_id), int'(rd_addr)))
-        else $error("syndrome_memory: pass read of entry %0d before its own update was granted", rd_addr);
-    end
-    if (!(rst | flush) && check_armed && msg_grant) begin
-      delivery = message_delivery_pkg::grant(check_cycle, int'(part_id), {msg_addr, msg_exponent, msg_value});
-      assert (delivery >= 0)
-        else $error("syndrome_memory: message into entry %0d granted, but no partition sent it", msg_addr);
-      assert (delivery <= message_delivery_pkg::BUDGET)
-        else $error("syndrome_memory: message written %0d cycles after it was sent, with no other message on its way",
-                    delivery);
+      if (read_grant)
+        message_delivery_pkg::own_read(int'(part_id), int'(rd_addr));
+      if (msg_grant)
+        message_delivery_pkg::grant(check_cycle, int'(part_id), {msg_addr, msg_exponent, msg_value});
     end
   end
 
