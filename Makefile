@@ -93,6 +93,7 @@ help:
 	@echo "make compare-1.1     release 1.2's bench runs on its RTL and on release 1.1's, port by port"
 	@echo "make compare-1.0.1   release 1.1's bench runs on its RTL and on release 1.0.1's, port by port"
 	@echo "make compare-1.2     release 1.3's bench runs on its RTL and on release 1.2's, at 0.8 ns, ports and counters"
+	@echo "make compare-1.3     release 1.3's bench runs on release 1.3.1's RTL and on release 1.3's, ports and counters"
 	@echo "make place-partition synthesis, floorplan and placement of the partition"
 	@echo "make place-top       the same for the top, on the partition's abstract"
 	@echo "make mutants         mutants of the whole RTL against the bench"
@@ -127,6 +128,15 @@ units:
 ifneq ($(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),)
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_r11 R11_DIR=$(CURDIR)/rtl/r11 UNITS=chien_forney bash tests/units/run.sh
 	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_mem_r11 R11_DIR=$(CURDIR)/rtl/r11 bash tests/units/run_mem.sh mem_syndrome_memory mem_table_forms
+endif
+# Release 1.3.1 also runs benches of its own syndrome memory (frame arbiter)
+# and correction unit (own update) on rtl/r131, with rtl/r11 for the files
+# that it takes from release 1.1.
+ifeq ($(RELEASE),1.3.1)
+	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_mem_r131 R11_DIR=$(CURDIR)/rtl/r11 R131_DIR=$(CURDIR)/rtl/r131 \
+	  bash tests/units/run_mem.sh mem_frame_arbiter
+	BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/units_ctl_r131 R11_DIR=$(CURDIR)/rtl/r11 R131_DIR=$(CURDIR)/rtl/r131 \
+	  bash tests/units/run_ctl.sh own_update
 endif
 
 # SIGN-OFF CHECKS OF THE SOURCES
@@ -304,6 +314,54 @@ compare-1.2:
 	  fi; \
 	done; \
 	if [ $$runs -eq 0 ]; then echo "compare: no bench run found in $(COMPARE_R12_DESIGN)"; status=1; fi; exit $$status
+
+# PORT-EXACT COMPARISON WITH RELEASE 1.3
+# Every bench run of release 1.3's top configuration, on release 1.2's cases,
+# once on release 1.3.1's RTL and once on release 1.3's. No decode of those
+# cases leaves a word that is no codeword, so both must give equal port
+# streams and bench transcripts, byte for byte. The moved frame slots shift
+# some syndrome writes by a cycle, which can move a decode across a core
+# reset that cuts a pass, so the omission logs, which hold the counters as
+# the reset reaches them, are compared and their differences shown.
+COMPARE_R13_DIR := $(BUILD_DIR)/compare_1.3
+COMPARE_R13_RUNS_DESIGN := designs/$(TOP)_r13.json
+COMPARE_R13_NEW_DESIGN := designs/$(TOP)_r131.json
+COMPARE_R13_RUNS = $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(COMPARE_R13_RUNS_DESIGN) | tr ' ' '~')
+
+.PHONY: compare-1.3
+compare-1.3:
+	@rm -rf $(COMPARE_R13_DIR) && mkdir -p $(COMPARE_R13_DIR)/new $(COMPARE_R13_DIR)/old
+	@bench='sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v tb/staircase_tb.sv tb/omission_monitor.sv'; \
+	printf '%s\n' $(call design_files,$(COMPARE_R13_NEW_DESIGN)) $$bench > $(COMPARE_R13_DIR)/new/files.f; \
+	printf '%s\n' $(call design_files,$(COMPARE_R13_RUNS_DESIGN)) $$bench > $(COMPARE_R13_DIR)/old/files.f
+	@period=$(call first_clock_ns,$(COMPARE_R13_RUNS_DESIGN)); \
+	[ -n "$$period" ] || { echo "compare: no clock period in $(COMPARE_R13_RUNS_DESIGN)"; exit 1; }; \
+	status=0; runs=0; for run_args in $(COMPARE_R13_RUNS); do \
+	  args=$$(echo $$run_args | tr '~' ' '); test=$$(echo "$$args" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+	  runs=$$((runs + 1)); passed=yes; \
+	  for side in new old; do \
+	    run=$(COMPARE_R13_DIR)/$$side/$$test; \
+	    timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(COMPARE_R13_DIR)/$$side/files.f --top staircase_tb $$args +period_ns=$$period \
+	      +omission_log=$$run.omissions +stream_log=$$run.stream > $$run.log 2>&1 \
+	      && grep -q '^BENCH PASS' $$run.log && ! grep -q '^BENCH FAIL' $$run.log \
+	      || { echo "compare $$test: the $$side RTL's run failed (see $$run.log)"; passed=no; status=1; }; \
+	    sed -n '/^test [^ ]*: clk /,/^BENCH \(PASS\|FAIL\)$$/p' $$run.log > $$run.bench; \
+	  done; \
+	  new=$(COMPARE_R13_DIR)/new/$$test; old=$(COMPARE_R13_DIR)/old/$$test; differs=; \
+	  for part in stream bench; do \
+	    [ -s $$new.$$part ] && cmp -s $$new.$$part $$old.$$part || differs="$$differs $$part"; \
+	  done; \
+	  [ -s $$new.omissions ] || differs="$$differs omissions"; \
+	  cmp -s $$new.omissions $$old.omissions || { echo "compare $$test: omission logs differ:"; \
+	    diff $$old.omissions $$new.omissions | sed 's/^/  /'; }; \
+	  if [ -n "$$differs" ]; then \
+	    echo "compare $$test: DIFFERENT or empty:$$differs (cmp $$new.stream $$old.stream)"; status=1; \
+	  elif [ $$passed = yes ]; then \
+	    echo "compare $$test: streams and bench transcripts equal at $$period ns, $$(wc -l < $$new.stream) stream lines, $$(wc -l < $$new.omissions) omission lines" \
+	      "($$(grep -c '^counters' $$new.omissions) with counters), $$(wc -l < $$new.bench) bench lines"; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "compare: no bench run found in $(COMPARE_R13_RUNS_DESIGN)"; status=1; fi; exit $$status
 
 # Mutants are drawn over every module of the top's RTL, the partition's
 # included, so one run at the top covers both levels.

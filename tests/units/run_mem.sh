@@ -6,7 +6,8 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 sim_dir=${SIM_DIR:-$root/sim}
 build_dir=${BUILD_DIR:-$root/build/units_mem}
 seed=${SEED:-1}
-# a file of R11_DIR stands in for the RTL folder's file of the same name
+# a file of R131_DIR, or else of R11_DIR, stands in for the RTL folder's file of the same name
+r131_dir=${R131_DIR:-}
 r11_dir=${R11_DIR:-}
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
@@ -20,14 +21,23 @@ fi
 
 models=("$sim_dir/fakeram_256x64.v" "$sim_dir/fakeregfile_128x64.v" "$sim_dir/ICGx1_ASAP7_75t_R.v")
 rtl_file() {
-  if [ -n "$r11_dir" ] && [ -f "$r11_dir/$1" ]; then
-    echo "$r11_dir/$1"
-  else
-    echo "$rtl_dir/$1"
-  fi
+  local dir
+  for dir in "$r131_dir" "$r11_dir"; do
+    if [ -n "$dir" ] && [ -f "$dir/$1" ]; then
+      echo "$dir/$1"
+      return
+    fi
+  done
+  echo "$rtl_dir/$1"
 }
 
 common=("$(rtl_file gf256_pkg.sv)" "$(rtl_file clock_gate.sv)" "$(rtl_file sram_256x64.sv)" "$(rtl_file regfile_128x64.sv)")
+# Release 1.3.1's delivery checks keep their records in a package, which the
+# frame arbiter's bench fills in for the correction units.
+delivery=$(rtl_file message_delivery_pkg.sv)
+if [ -f "$delivery" ]; then
+  common+=("$delivery")
+fi
 
 declare -A units=(
   [mem_macros]=""
@@ -35,6 +45,7 @@ declare -A units=(
   [mem_syndrome_engine]="syndrome_engine.sv"
   [mem_row_store]="row_store.sv"
   [mem_table_forms]="syndrome_memory.sv"
+  [mem_frame_arbiter]="syndrome_memory.sv"
 )
 
 passed=0
