@@ -61,12 +61,16 @@ in its row. Testbench runs are named by their ``+test`` argument.
        syndrome memory in the frame slot of its own pass read and slip by a
        cycle or a frame, so delivery exceeds 7 cycles.
      - major
-     - A fixed 8-cycle read-port frame with slot 0 for the pass read and
-       messages at top priority in the other seven. A message is read at
-       cycle 4 or 5 after leaving its source and written by 7.
-     - syndrome memory assertion (a message is never refused twice in a
-       row) in every run; ``errors`` with two and four errors from one
-       codeword to one destination while ingest is active
+     - A fixed 8-cycle read-port frame with slot 0 for the pass read, the own
+       and engine updates first in slots 2 and 4, and messages first in the
+       other five. A message is refused at most once in a row, and one that
+       meets no other is written 6 or 7 cycles after it stands in its
+       source's output register.
+     - syndrome memory assertions in every run: a message is never refused
+       twice in a row, and one that meets no other is written within 7
+       cycles; faults ``r131_own_slot_one`` and
+       ``r131_receive_one_cycle_late``; ``errors`` with two and four errors
+       from one codeword to one destination while ingest is active
    * - R6
      - A global drained flag, seen two cycles late, lets a pass start while
        a message of the previous adjacent pass is still on its way.

@@ -363,21 +363,22 @@ frame (local cycle mod 8):
      - use
    * - 0
      - pass read (a read with no write)
-   * - 1
+   * - 2
      - update, in priority order: own update of the correction unit,
        incoming message, engine update
-   * - 2
+   * - 4
      - update, in priority order: engine update, incoming message, own
        update
-   * - 3 to 7
+   * - 1, 3, 5 to 7
      - updates, in priority order: incoming message, own update, engine
        update
 
 The syndrome engine offers one update at a time and takes a row syndrome
-ahead of a column syndrome. Own updates come at most one every 8 cycles and
-row syndromes one every 36, so each is granted within 8 cycles even while
-messages arrive in every cycle. A message is refused only in slots 0, 1 and
-2, and never in more than three cycles in a row.
+ahead of a column syndrome. Own updates come at most one a decode, with a
+residual at most once more, and row syndromes one every 36 cycles, so each is
+granted within 8 cycles even while messages arrive in every cycle. A message
+is refused only in slots 0, 2 and 4, which are never adjacent, so it is never
+refused twice in a row (asserted in the syndrome memory in every run).
 
 The updates are:
 
@@ -387,9 +388,16 @@ The updates are:
   accumulators of the finished bank, multiplied out to the column part's
   exponents, into entry ``m`` of pair ``(n, n+1)``;
 * message: ``dS`` of the message's exponent and value, into the named entry;
-* own update: after an applied decode, the syndromes that the pass read, into
-  the codeword's own entry, which leaves in it only the updates that arrived
-  after the read.
+* own update: after an applied decode, the sum of its corrections' ``dS``,
+  into the codeword's own entry, so that the entry stays equal to the
+  syndromes of the codeword's data. The correction unit sends the syndromes
+  that the pass read at the decision, which is that sum whenever the
+  corrections reach a codeword. As the messages leave it adds up their
+  ``dS``, and when the syndromes read plus that sum (the residual) are not
+  zero, two cycles after the last message, it adds the residual to the
+  waiting update, or sends it as a second own update when the first has
+  been granted. No pass reads an entry before its own update and residual
+  are granted (asserted in every run).
 
 Decoder pipeline
 ~~~~~~~~~~~~~~~~
@@ -426,9 +434,15 @@ A codeword read at local cycle ``t`` moves through one pipeline:
 
 So L = 40 cycles from a codeword's read to the last remote syndrome write
 that it causes, without contention. At CHIEN_WIDTH = 32 the Chien stage takes
-6 cycles and the reserve grows by two. An assertion in the testbench holds
-every message to 7 cycles when it meets no contention, and each pass's last
-marker to its budget.
+6 cycles and the reserve grows by two. Delivery counts from the cycle in which
+the message stands in its source partition's output register: 6 cycles to the
+write when the destination grants it at once, 7 when it arrives in the pass
+read's slot or behind an own or engine update. An assertion in the syndrome
+memory holds every message that meets no other message on its way to these 7
+cycles, in every run of the testbench (the correction units and syndrome
+memories share the record of the messages in flight through a simulation
+package). An assertion in the partition holds every token to 30 cycles from
+its read to leaving the correction unit.
 
 Messages
 ~~~~~~~~
@@ -497,9 +511,8 @@ every message that came before it.
 Overload
 ~~~~~~~~
 
-Without contention every message is written 7 cycles after it leaves its
-source, and every marker arrives before the slot of the pass that waits for
-it. Under contention messages wait in the crossbar, sources without credit
+Without contention every message is written within 7 cycles of leaving its
+source partition (see "Decoder pipeline"). Under contention messages wait in the crossbar, sources without credit
 stall their decoders, and an adjacent pass starts late. A late start does not
 change the result. Pass 4 skips the codewords that it has not read by 496, and
 a pass ended by a third command skips the rest of its codewords, so the output
@@ -510,23 +523,10 @@ No pass starts late and nothing is skipped or dropped while each decode sends
 at most one message to any one partition, the six decodes of any 8-cycle frame
 (codewords ``6m`` to ``6m + 5`` of a pass) send at most three to any one
 partition, and no partition takes more than 96 incoming and 8 local
-write-backs in a block period. The syndrome memory takes at least five
-messages a frame, since only the pass read and the own and engine updates, one
-slot a frame each, come ahead of a message, but the markers set the message
-figures lower:
-
-* With no messages from a pass's last reads, their combined marker reaches
-  each partition's barrier about seven cycles before the next pass's slot,
-  and the messages of those reads go ahead of it.
-* A crossbar queue holds two entries and a credit takes five cycles to
-  return, so a third message from one source to one destination waits, and
-  the source's marker with it. A last read of pass 3 whose four corrections
-  all go to one partition is enough to start pass 4 late.
-
-The row store issues at least 12 write-backs in every 36 cycles (24 issue
-cycles, at half rate when all go to one bank), 192 a block period, so the
-write-back figures keep both queues from filling, and the 8 local entries hold
-a period's local write-backs even with none issued.
+write-backs in a block period. The message figures come from the crossbar,
+whose queues hold two entries and return a credit in five cycles, and not from
+the syndrome memory, which takes at least five messages a frame. The row store
+issues at least 12 write-backs in every 36 cycles.
 
 The reference model describes the decode without skips or drops, and can
 repeat a given list of them. A monitor bound into the decoder logs each
