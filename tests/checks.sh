@@ -21,20 +21,23 @@ step() {
   fi
 }
 
-# Release 1.3's configurations at 0.8 ns, the port comparisons of releases
-# 1.3, 1.2 and 1.1 with the release before, and the benches of releases 1.2,
-# 1.1 and 1.0.1, which share the locked testbench and the model. Coverage and
-# mutants run on release 1.3, whose RTL is the one that changes. Release
-# 1.0.1's mutant and layout steps no longer run here: its sources and layouts
-# are unchanged and signed off (make RELEASE=1.0.1 signoff).
+# Release 1.3.1's configurations at 0.8 ns, the port comparisons of releases
+# 1.3.1, 1.3, 1.2 and 1.1 with the release before, and the benches of
+# releases 1.3, 1.2, 1.1 and 1.0.1, which share the locked testbench and the
+# model. Coverage and mutants run on release 1.3.1, whose RTL is the one that
+# changes. Release 1.0.1's mutant and layout steps no longer run here: its
+# sources and layouts are unchanged and signed off (make RELEASE=1.0.1
+# signoff).
 simulation() {
   export SIGNOFF_JOBS=4 SIM_THREADS=4
   step model make check-model
-  step units make units
+  step units make RELEASE=1.3.1 units
+  step bench-1.3.1 make RELEASE=1.3.1 bench
+  step bench-omissions-1.3.1 make RELEASE=1.3.1 bench-omissions
+  step compare-1.3 make RELEASE=1.3.1 compare-1.3
+  step compare-1.2 make RELEASE=1.3 compare-1.2
+  step coverage-1.3.1 make RELEASE=1.3.1 coverage
   step bench-1.3 make RELEASE=1.3 bench
-  step bench-omissions-1.3 make RELEASE=1.3 bench-omissions
-  step compare-1.2 make compare-1.2
-  step coverage-1.3 make RELEASE=1.3 coverage
   step bench-1.2 make RELEASE=1.2 bench
   step bench-omissions-1.2 make RELEASE=1.2 bench-omissions
   step compare-1.1 make RELEASE=1.2 compare-1.1
@@ -44,21 +47,21 @@ simulation() {
 }
 
 mutants() {
-  step mutants-1.3 make RELEASE=1.3 MUTANT_JOBS=7 mutants
+  step mutants-1.3.1 make RELEASE=1.3.1 MUTANT_JOBS=7 mutants
 }
 
-# Release 1.3's partition through placement, with its chains, equivalence
+# Release 1.3.1's partition through placement, with its chains, equivalence
 # and early sign-off, and the reset runs on its synthesized netlists. The
-# layout of releases 1.2 and 1.1 runs in their make signoff.
+# layout of releases 1.3, 1.2 and 1.1 runs in their make signoff.
 layout() {
   export PNR_THREADS=4 SYNTH_THREADS=4 EQ_THREADS=4
-  step place-partition make RELEASE=1.3 place-partition check-partition-floorplan
-  step scan-partition make RELEASE=1.3 scan-partition
-  step reset make RELEASE=1.3 reset-check
-  step reset-two-state make RELEASE=1.3 reset-check-two-state
-  step equivalence make RELEASE=1.3 equiv-partition-placed
-  step early-partition make RELEASE=1.3 early-partition
-  step early-top make RELEASE=1.3 early-top
+  step place-partition make RELEASE=1.3.1 place-partition check-partition-floorplan
+  step scan-partition make RELEASE=1.3.1 scan-partition
+  step reset make RELEASE=1.3.1 reset-check
+  step reset-two-state make RELEASE=1.3.1 reset-check-two-state
+  step equivalence make RELEASE=1.3.1 equiv-partition-placed
+  step early-partition make RELEASE=1.3.1 early-partition
+  step early-top make RELEASE=1.3.1 early-top
 }
 
 # GROUPS SIDE BY SIDE
@@ -75,4 +78,4 @@ cat build/ci.group.simulation build/ci.group.mutants build/ci.group.layout
 passed=$(cat build/ci.group.* | grep -c '^PASS ')
 failed=$(cat build/ci.group.* | grep -c '^FAIL ')
 echo "ci: ${passed} passed, ${failed} failed, $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
