@@ -94,6 +94,7 @@ help:
 	@echo "make compare-1.0.1   release 1.1's bench runs on its RTL and on release 1.0.1's, port by port"
 	@echo "make compare-1.2     release 1.3's bench runs on its RTL and on release 1.2's, at 0.8 ns, ports and counters"
 	@echo "make compare-1.3     release 1.3's bench runs on release 1.3.1's RTL and on release 1.3's, ports and counters"
+	@echo "make delivery-report release 1.3.1's bench runs with the delivery check's counts"
 	@echo "make place-partition synthesis, floorplan and placement of the partition"
 	@echo "make place-top       the same for the top, on the partition's abstract"
 	@echo "make mutants         mutants of the whole RTL against the bench"
@@ -183,6 +184,31 @@ bench-omissions:
 	    > $$run.compare 2>&1 || status=1; \
 	  cat $$run.compare; \
 	done; exit $$status
+
+# MESSAGE DELIVERY
+# Every bench run of release 1.3.1 again, under a wrapper that prints the
+# delivery check's counts when the run ends: messages written, those that
+# met no other message on their way, and the longest of those. The check
+# itself fails a run on any such message over the budget.
+DELIVERY_DIR := $(BUILD_DIR)/delivery
+DELIVERY_RUNS = $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(TOP_CONFIG).json | tr ' ' '~')
+
+.PHONY: delivery-report
+delivery-report:
+	@rm -rf $(DELIVERY_DIR) && mkdir -p $(DELIVERY_DIR)
+	@grep -q message_delivery_pkg designs/$(TOP_CONFIG).json \
+	  || { echo "delivery-report: designs/$(TOP_CONFIG).json has no delivery check"; exit 1; }
+	@printf '%s\n' $(TOP_RTL) sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v \
+	  tb/staircase_tb.sv tests/delivery/delivery_report.sv > $(DELIVERY_DIR)/files.f
+	@period=$(BENCH_PERIOD_NS); status=0; runs=0; for run_args in $(DELIVERY_RUNS); do \
+	  args=$$(echo $$run_args | tr '~' ' '); test=$$(echo "$$args" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+	  runs=$$((runs + 1)); log=$(DELIVERY_DIR)/$$test.log; \
+	  timeout $(OMISSION_RUN_LIMIT_S) $(SIM) -f $(DELIVERY_DIR)/files.f --top delivery_report $$args +period_ns=$$period > $$log 2>&1; \
+	  sim_status=$$?; line=$$(grep '^delivery: ' $$log); \
+	  if [ $$sim_status -eq 0 ] && grep -q '^BENCH PASS' $$log && [ -n "$$line" ]; then echo "$$test: $${line#delivery: }"; \
+	  else echo "$$test: FAIL, exit $$sim_status (see $$log)"; grep -m 3 -i 'error' $$log; status=1; fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "delivery-report: no bench run in designs/$(TOP_CONFIG).json"; status=1; fi; exit $$status
 
 # PORT-EXACT COMPARISON WITH RELEASE 1.0.1
 # Every bench run of the ECO and release 1.1 configurations, once on release
