@@ -766,9 +766,59 @@ $(TOP_FINAL)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(PART_FINAL)/$(PARTITION)_%.
 
 $(TOP_FINAL)/$(TOP).lef: $(TOP_FINAL)/$(TOP)_slow.lib
 
+ifneq ($(filter 1.1 1.2,$(RELEASE)),)
 handoff: final-top $(foreach c,slow typical fast,$(TOP_FINAL)/$(TOP)_$(c).lib) $(TOP_FINAL)/$(TOP).lef flat-timing
 	$(PYTHON) flow/handoff.py --release $(RELEASE) --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
 	cp $(BUILD_DIR)/handoff.rst runs/handoff-$(RELEASE).rst
+else
+# SELF-CONTAINED CONSTRAINTS
+# From release 1.3 on, each level hands over one SDC file a mode and corner
+# in place of the release's SDC files, which read their common file and the
+# sign-off helper. It is written from the routed layout with every port
+# budget as a value, must time the layout as the release's SDC does at that
+# corner, and must read cleanly with the hand-off folder and the kit's
+# Liberty alone.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+PART_HANDOFF_SDC := $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(PART_FINAL)/$(PARTITION)_$(c).$(m).sdc))
+TOP_HANDOFF_SDC := $(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(TOP_FINAL)/$(TOP)_$(c).$(m).sdc))
+
+# $(call handoff_sdc,LEVEL) for the target LEVEL_CORNER.MODE.sdc: the
+# writing session, then a session that times the written file.
+define handoff_sdc
+SDC_LEVEL=$(1) SDC_CORNER=$(basename $*) SDC_MODE=$(subst .,,$(suffix $*)) \
+  $(PNR) flow/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail -n 20 $(@:.sdc=.log); rm -f $@; exit 1; }
+SDC_LEVEL=$(1) SDC_CORNER=$(basename $*) SDC_MODE=$(subst .,,$(suffix $*)) SDC_CHECK=1 \
+  $(PNR) flow/handoff_sdc.tcl > $(@:.sdc=.check.log) 2>&1 || { tail -n 20 $(@:.sdc=.check.log); rm -f $@; exit 1; }
+grep -h '^handoff-sdc' $(@:.sdc=.log) $(@:.sdc=.check.log)
+endef
+
+$(PART_HANDOFF_SDC): $(PART_FINAL)/$(PARTITION)_%.sdc: $(PART_FINAL)/$(PARTITION).odb $(call stamp,flow/handoff_sdc.tcl $(SDC_DEPENDENCIES))
+	$(call handoff_sdc,partition)
+
+$(TOP_HANDOFF_SDC): $(TOP_FINAL)/$(TOP)_%.sdc: $(TOP_FINAL)/$(TOP).odb $(PART_VIEWS) $(call stamp,flow/handoff_sdc.tcl $(SDC_DEPENDENCIES))
+	$(call handoff_sdc,top)
+
+# Each hand-off SDC in a timer session of its own, on the hand-off's
+# netlist and parasitics. HANDOFF_DIR may name a copy of the folder.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_LOAD_DIR := $(BUILD_DIR)/handoff-load
+STA_THREADS ?= 4
+STA = sta -no_init -no_splash -threads $(STA_THREADS) -exit
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_LOAD_DIR); status=0; \
+	for level in partition top; do for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_LOAD_DIR)/$$level.$$corner.$$mode.log; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) SDC_LEVEL=$$level SDC_CORNER=$$corner SDC_MODE=$$mode $(STA) flow/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
+	  grep '^handoff-load' $$log || { echo "handoff-load $$level $$mode $$corner: no result (see $$log)"; status=1; }; \
+	done; done; done; exit $$status
+
+handoff: final-top $(foreach c,slow typical fast,$(TOP_FINAL)/$(TOP)_$(c).lib) $(TOP_FINAL)/$(TOP).lef flat-timing $(PART_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
+	$(PYTHON) flow/handoff.py --release $(RELEASE) --build $(BUILD_DIR) --out $(BUILD_DIR)/handoff --manifest $(BUILD_DIR)/handoff.rst
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD_DIR)/handoff check-handoff-sdc
+	cp $(BUILD_DIR)/handoff.rst runs/handoff-$(RELEASE).rst
+endif
 endif
 
 # OWN CHECKS OF THE NETLISTS

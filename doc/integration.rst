@@ -28,8 +28,8 @@ grade*). What the chip sees against release 1.2:
        2.5 ns each way on ``mgmt_clk``; resets and crossings bound to
        0.8 ns
    * - constraints
-     - ``constraints/r13/staircase_decoder.{func,shift}.sdc`` and the
-       partition's in the same folder
+     - one SDC file a mode and corner at each level, written from the
+       routed layout, with every port budget as a value (below)
    * - timing views
      - new, each written with one corner loaded; setup +50.7 ps and hold
        +9.5 ps at the top, +21.4 and +2.5 ps flat across both levels
@@ -50,9 +50,110 @@ grade*). What the chip sees against release 1.2:
      - 4 chains of 1,966 to 1,967 flops a partition, 7 at the top, as
        before
 
-``make handoff`` collects release 1.3's views from ``build/r13`` (run
-``handoff-1.3``). ``make RELEASE=1.2 handoff`` collects release 1.2's from
-``build/r12``.
+``make handoff`` collects release 1.3's views from ``build/r13`` into
+``build/r13/handoff``, with the manifest of sizes and checksums in the run
+record ``handoff-1.3``. ``make RELEASE=1.2 handoff`` collects release 1.2's
+from ``build/r12``.
+
+Release 1.3 hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off folder holds these 42 files and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``partition/decoder_partition.gds``, ``.def``, ``.odb``
+     - layout and routed database
+   * - ``partition/decoder_partition.lef``
+     - abstract
+   * - ``partition/decoder_partition.v``
+     - routed netlist
+   * - ``partition/decoder_partition_{slow,typical,fast}.lib``
+     - timing views, each written with one corner loaded
+   * - ``partition/decoder_partition_{slow,typical,fast}.spef``
+     - parasitics
+   * - ``partition/decoder_partition_{slow,typical,fast}.{func,shift}.sdc``
+     - constraints of each mode at each corner
+   * - ``partition/decoder_partition.budgets.toml``
+     - the sign-off configuration, which holds the port budgets
+   * - ``top/staircase_decoder.gds``, ``.def``
+     - layout, with the partitions merged into the GDS
+   * - ``top/staircase_decoder.lef``
+     - abstract
+   * - ``top/staircase_decoder.v``
+     - routed netlist
+   * - ``top/staircase_decoder_{slow,typical,fast}.lib``
+     - timing views, each written with one corner loaded
+   * - ``top/staircase_decoder_{slow,typical,fast}.spef``
+     - parasitics
+   * - ``top/staircase_decoder_{slow,typical,fast}.{func,shift}.sdc``
+     - constraints of each mode at each corner
+   * - ``flat/{func,shift}.{slow,fast}.{setup,hold}.rpt``
+     - worst setup and hold paths of flat timing
+
+The release's own constraints in ``constraints/r13`` are not handed over.
+Each mode file reads its level's common file, which reads the sign-off
+helper that places every port budget against the mean clock arrival at the
+registers. Instead, each level gets one SDC file a mode and corner. It is
+written by ``write_sdc`` from the routed layout, with the driving cells,
+the mode's constraints and the parasitics of that corner loaded, and reads
+no other file. It keeps the clocks, uncertainty, case analysis, derates,
+driving cells, loads, delay bounds and false paths as the release states
+them, and propagates the clocks. Each port budget counts from the clock
+pin of one register next to the mean arrival, so the file gives it as a
+value against the clock edge with that pin's arrival added. An input adds
+the late arrival to its ``-max`` delay and the early arrival to its
+``-min``, and an output subtracts the early arrival from its ``-max`` and
+the late arrival from its ``-min``. The files therefore differ by corner,
+and a file must be read at its own corner only. These arrivals are in the
+files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, level
+     - slow, early / late
+     - typical
+     - fast
+   * - ``clk``, partition
+     - 171.4 / 203.4 ps
+     - 127.5 / 149.7 ps
+     - 101.6 / 120.1 ps
+   * - ``clk``, top
+     - 345.3 / 399.7 ps
+     - 257.4 / 297.6 ps
+     - 209.7 / 238.1 ps
+   * - ``mgmt_clk``, top
+     - 58.6 / 68.4 ps
+     - 43.6 / 50.5 ps
+     - 35.0 / 40.4 ps
+
+For example, ``in_data`` at the slow corner has 849.7 ps (``-max``) and
+345.3 ps (``-min``), and ``out_data`` has 54.7 ps and -399.7 ps.
+
+The make target writes each file and then times the routed layout with it,
+in the router, against the release's own constraints at the same corner.
+With the timer's reconvergence credit turned off, the worst setup and hold
+slack and the slack at every end of a path from an input or to an output
+agree within 0.01 ps (0.001 ps was seen). With the credit, the hand-off
+files may only come out lower. A budget against a register's clock pin
+earns credit for the clock path that an output's launching register shares
+with that register, and a value against the clock edge earns none, so
+output paths lose up to 34.6 ps at the top and 23.0 ps in the partition
+(slow corner), and the worst slack of a mode and corner up to 11.5 ps
+(partition setup in ``shift``) and 3.8 ps (top hold at the typical
+corner). The top's hold at the fast corner reads +6.7 ps with the hand-off
+file against +10.1 ps with the release's.
+
+``make handoff`` then reads every SDC file in OpenSTA with nothing but the
+hand-off folder (the level's netlist and parasitics, and at the top the
+partition's timing view of that corner) and the kit's Liberty of the
+corner. It fails on any error or warning, a missing file, or a file that
+reads another (``make check-handoff-sdc``, with ``HANDOFF_DIR`` naming a
+copy of the folder).
 
 Release 1.2
 -----------
@@ -177,9 +278,13 @@ Each level writes its views into ``build/<level>/final/``.
      - ``decoder_partition_{slow,typical,fast}.spef``
      - ``staircase_decoder_{slow,typical,fast}.spef``
    * - constraints
-     - ``decoder_partition.sdc`` (functional mode, as used at the final stage)
-       and ``constraints/decoder_partition.{func,shift}.sdc``
-     - ``staircase_decoder.sdc`` and ``constraints/staircase_decoder.{func,shift}.sdc``
+     - ``constraints/drivers.sdc`` and ``constraints/decoder_partition.{func,shift}.sdc``
+     - ``constraints/staircase_decoder.{func,shift}.sdc``
+
+The final stage also writes the constraints it timed with
+(``<level>.sdc`` in the same folder): the functional mode with the scan
+inputs timed for hold repair. That file is the layout's and is not handed
+over.
 
 Corners and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -65,16 +65,29 @@ def views_r12(build):
     return files
 
 
-def views_r13(build):
+def views_r13(build, suffix="_r13"):
     """Release 1.3: both levels laid out anew at 0.8 ns, with constraints of its own."""
     files = []
     for target, source in views_r11(build):
         if target.endswith("budgets.toml"):
-            source = f"signoff/{PARTITION}_r13.toml"
-        elif target.endswith(".sdc") and not target.endswith("drivers.sdc"):
-            source = source.replace("constraints/", "constraints/r13/")
+            source = f"signoff/{PARTITION}{suffix}.toml"
+        elif target.endswith(".sdc"):
+            # The release's SDC files read others, so each level gets one file
+            # a mode and corner, written from its routed layout, in their place.
+            if target.endswith(".func.sdc"):
+                level = target.split("/")[0]
+                design = PARTITION if level == "partition" else TOP
+                final = os.path.join(build, design, "final")
+                files += [(f"{level}/{design}_{corner}.{mode}.sdc", os.path.join(final, f"{design}_{corner}.{mode}.sdc"))
+                          for corner in CORNERS for mode in MODES]
+            continue
         files.append((target, source))
     return files
+
+
+def views_r131(build):
+    """Release 1.3.1: release 1.3's views, from its own layout and configuration."""
+    return views_r13(build, "_r131")
 
 
 def views(build):
@@ -163,13 +176,13 @@ def compare(files, manifest):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
-    parser.add_argument("--release", choices=("1.0.1", "1.1", "1.2", "1.3"), default="1.0.1")
+    parser.add_argument("--release", choices=("1.0.1", "1.1", "1.2", "1.3", "1.3.1"), default="1.0.1")
     parser.add_argument("--out", help="hand-off folder, emptied first")
     parser.add_argument("--manifest", help="manifest to write, as a run record")
     parser.add_argument("--compare", help="a committed manifest: compare the build's netlists, DEF and GDS with it")
     args = parser.parse_args()
 
-    files = {"1.1": views_r11, "1.2": views_r12, "1.3": views_r13}.get(args.release, views)(args.build)
+    files = {"1.1": views_r11, "1.2": views_r12, "1.3": views_r13, "1.3.1": views_r131}.get(args.release, views)(args.build)
     if args.compare:
         return compare(files, args.compare)
     if not args.out or not args.manifest:
@@ -193,7 +206,7 @@ def main():
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                            capture_output=True, text=True).stdout.strip()
     title = {"1.1": "handoff-1.1: views of release 1.1", "1.2": "handoff-1.2: views of release 1.2",
-             "1.3": "handoff-1.3: views of release 1.3"}.get(
+             "1.3": "handoff-1.3: views of release 1.3", "1.3.1": "handoff-1.3.1: views of release 1.3.1"}.get(
         args.release, "handoff: views of the ECO'd design")
     lines = [
         title,
