@@ -21,6 +21,7 @@ package message_delivery_pkg;
   // another is sent to its destination before it is written. A marker counts
   // as one message to each partition.
   flight_t         flights [$];
+  bit              active = 1'b0;
   longint unsigned quiet_until = 0;
   int unsigned     delivered = 0;
   int unsigned     lone = 0;
@@ -34,6 +35,7 @@ package message_delivery_pkg;
   function automatic void send(longint unsigned cycle, int source, logic [31:0] data, bit queued);
     bit      marker;
     flight_t flight;
+    active = 1'b1;
     marker = data[31:30] == 2'd2;
     for (int dest = 0; dest < PARTITIONS; dest++) begin
       if (marker || int'(data[6:4]) == dest) begin
@@ -57,10 +59,14 @@ package message_delivery_pkg;
   // GRANTED
   // Called in the cycle in which the destination's syndrome memory grants the
   // message, which writes it two cycles later. A message that met no other
-  // must be written within the budget.
+  // must be written within the budget. The checks stand idle until a message
+  // has been recorded, since a correction unit without its simulation code
+  // records none.
   function automatic void grant(longint unsigned cycle, int dest, logic [22:0] key);
     flight_t flight;
     int      cycles;
+    if (!active)
+      return;
     foreach (flights[index]) begin
       if (flights[index].dest == dest && !flights[index].marker && flights[index].key == key) begin
         flight = flights[index];
@@ -87,6 +93,8 @@ package message_delivery_pkg;
   // when every source has one at its head, so it takes one of each source.
   function automatic void take_marker(longint unsigned cycle, int dest);
     int found;
+    if (!active)
+      return;
     found = 0;
     for (int source = 0; source < PARTITIONS; source++) begin
       foreach (flights[index]) begin
