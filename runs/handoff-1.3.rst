@@ -1,7 +1,7 @@
 handoff-1.3: views of release 1.3
 =================================
 
-Written by ``make handoff`` (flow/handoff.py) at commit ``2394fac``, 35 files.
+Written by ``make handoff`` (flow/handoff.py) at commit ``8265b0c``, 42 files.
 Sizes are in bytes; checksums are SHA-256.
 
 Every file is reproducible: a rebuild of the same commit writes the same bytes,
@@ -49,15 +49,24 @@ parasitics").
    * - ``partition/decoder_partition_fast.spef``
      - 42880918
      - ``ce6fff4be5d1707ac15722e73ca37c4d624ae5af9a01177fd9e21b31e17d6d0e``
-   * - ``partition/drivers.sdc``
-     - 191
-     - ``36593e0907f573d99bfe0c27d5be75c6a25d5e7b91d9e4b263c7ca1340deea62``
-   * - ``partition/decoder_partition.func.sdc``
-     - 809
-     - ``7c5fb73981e8e3b049b9c99f9a54466f5010dafa4c29362515c89208786b644c``
-   * - ``partition/decoder_partition.shift.sdc``
-     - 681
-     - ``818d2af87a26a67bf6bad9ea50fc91350adbbced30cf5ab4c3a7bbc7f090abc4``
+   * - ``partition/decoder_partition_slow.func.sdc``
+     - 118972
+     - ``f69654c8f26bb6844609f93ab857ea09d899088df6aca2678b39d5d24fd6c523``
+   * - ``partition/decoder_partition_slow.shift.sdc``
+     - 119538
+     - ``d83ab8abdb461a9dbc7c2db079b52e5b08cd898484693c42b8bba11ed11bfd36``
+   * - ``partition/decoder_partition_typical.func.sdc``
+     - 119026
+     - ``304b6f57620d909362be3a9e67055c9740b8e9b183721160da1c5774ac60bf58``
+   * - ``partition/decoder_partition_typical.shift.sdc``
+     - 119592
+     - ``cd741c4a0ebe4e3f1e3e6e663376996b9f6ce02d3871a11306cec5ed9603cccb``
+   * - ``partition/decoder_partition_fast.func.sdc``
+     - 118972
+     - ``3030488adff52022bc5b4e4ef2148877fb8eb408fb9ad7ca972706cb532404a1``
+   * - ``partition/decoder_partition_fast.shift.sdc``
+     - 119538
+     - ``4d2bd983a8713ce0ecaa73bf5b7109284ffbf0e3c162680e8c47de3aaf9db3c5``
    * - ``partition/decoder_partition.budgets.toml``
      - 2579
      - ``0e9ef330e572021b7660a8c18284301b836702378393b7849e4a9b2a225d23b7``
@@ -91,12 +100,24 @@ parasitics").
    * - ``top/staircase_decoder_fast.spef``
      - 31512982
      - ``90083e9dbce4916a1f3a701cf126db985dd781255d1b2a2300feab017ecc8da8``
-   * - ``top/staircase_decoder.func.sdc``
-     - 1183
-     - ``9892a13fb74a24f7bde6003e9824374450cdb7acb9f0ea7d1fce8cff645cf9d3``
-   * - ``top/staircase_decoder.shift.sdc``
-     - 1262
-     - ``a2627898677a50e1c7cf91f4d4d64e2b2dbf0bbe02b407df7771711bd96c8a2b``
+   * - ``top/staircase_decoder_slow.func.sdc``
+     - 103678
+     - ``36539f0f74e0348fcd7188594510e382af2518325e87b3ab5ae622673756fed5``
+   * - ``top/staircase_decoder_slow.shift.sdc``
+     - 104682
+     - ``69d5c5abc2537412a89c3a5f5e3e074b6d982cd4599887c950db5436dd33e5b8``
+   * - ``top/staircase_decoder_typical.func.sdc``
+     - 103874
+     - ``2d643176ab8c91e161123242a8e8d706406f9a3df9fd78f2337ae1f07ad85023``
+   * - ``top/staircase_decoder_typical.shift.sdc``
+     - 104872
+     - ``35776388f0b8c93c11174239d4150bd9fa8b0a21f0e5782f976d61af7d961b2d``
+   * - ``top/staircase_decoder_fast.func.sdc``
+     - 103814
+     - ``8a655fef8ddadd98aadeca073c991b1eaa9f7ec89c7fe9bad225b50ea8d7c4ac``
+   * - ``top/staircase_decoder_fast.shift.sdc``
+     - 104812
+     - ``0e7f5b61ec2280b6052aef3995e342831e02b2dca434d97105b8b986a5d41d73``
    * - ``flat/func.slow.setup.rpt``
      - 35644
      - ``b8b906f9e0631ee40516e71adc610151b8aba1f613ca6bb1d4cddfd8deac386d``
