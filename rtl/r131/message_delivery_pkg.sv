@@ -60,8 +60,8 @@ package message_delivery_pkg;
   // Called in the cycle in which the destination's syndrome memory grants the
   // message, which writes it two cycles later. A message that met no other
   // must be written within the budget. The checks stand idle until a message
-  // has been recorded, since a correction unit without its simulation code
-  // records none.
+  // or an own update has been recorded, since a correction unit without its
+  // simulation code records none.
   function automatic void grant(longint unsigned cycle, int dest, logic [22:0] key);
     flight_t flight;
     int      cycles;
@@ -115,14 +115,18 @@ package message_delivery_pkg;
   int own_open [PARTITIONS][128];
 
   function automatic void own_opened(int part, int entry, int count);
+    active = 1'b1;
     own_open[part][entry] += count;
   endfunction
 
   function automatic void own_closed(int part, int entry);
-    own_open[part][entry]--;
+    if (active)
+      own_open[part][entry]--;
   endfunction
 
   function automatic void own_read(int part, int entry);
+    if (!active)
+      return;
     assert (own_open[part][entry] == 0)
       else $error("message delivery: partition %0d reads entry %0d before its own update was granted", part, entry);
   endfunction
