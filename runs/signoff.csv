@@ -79,6 +79,22 @@ decoder_partition_r13,setup_slack_ns,0.032958
 decoder_partition_r13,synth_cells,31282
 decoder_partition_r13,timed_endpoints,32794
 decoder_partition_r13,wire_length_um,265309
+decoder_partition_r131,bench_cycles,17326
+decoder_partition_r131,bench_decodes_per_block,384
+decoder_partition_r131,bench_latency_cycles,2889
+decoder_partition_r131,bench_wbq_high,24
+decoder_partition_r131,cell_area_um2,6395.31
+decoder_partition_r131,core_area_um2,15560.1
+decoder_partition_r131,die_area_um2,16656.5
+decoder_partition_r131,excepted_endpoints,0
+decoder_partition_r131,exceptions,5
+decoder_partition_r131,hold_slack_ns,0.001232
+decoder_partition_r131,period_ns,0.8
+decoder_partition_r131,power_mw,45.8553
+decoder_partition_r131,setup_slack_ns,0.031567
+decoder_partition_r131,synth_cells,33514
+decoder_partition_r131,timed_endpoints,33570
+decoder_partition_r131,wire_length_um,283385
 staircase_decoder,bench_cycles,17326
 staircase_decoder,bench_decodes_per_block,384
 staircase_decoder,bench_latency_cycles,2889
@@ -164,3 +180,20 @@ staircase_decoder_r13,setup_slack_ns,0.050664
 staircase_decoder_r13,synth_cells,11086
 staircase_decoder_r13,timed_endpoints,21147
 staircase_decoder_r13,wire_length_um,268566
+staircase_decoder_r131,bench_cycles,17326
+staircase_decoder_r131,bench_decodes_per_block,384
+staircase_decoder_r131,bench_latency_cycles,2889
+staircase_decoder_r131,bench_wbq_high,24
+staircase_decoder_r131,cell_area_um2,2799.7
+staircase_decoder_r131,core_area_um2,14735.8
+staircase_decoder_r131,die_area_um2,135362
+staircase_decoder_r131,excepted_endpoints,428
+staircase_decoder_r131,exceptions,11
+staircase_decoder_r131,hold_slack_ns,0.006396
+staircase_decoder_r131,max_delays_ns,0.8
+staircase_decoder_r131,period_ns,0.8
+staircase_decoder_r131,power_mw,284.746
+staircase_decoder_r131,setup_slack_ns,0.052829
+staircase_decoder_r131,synth_cells,11086
+staircase_decoder_r131,timed_endpoints,21147
+staircase_decoder_r131,wire_length_um,270732
