@@ -7,6 +7,46 @@ behaviour at the ports and the register map are given in the interface notes
 (*Staircase FEC decoder interface*). These notes cover what the chip needs to
 place, power, time and test the block.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with the partition's own syndrome update and
+message delivery mended (release notes), and is handed over in place of
+release 1.3. Clocks, budgets, pin order and register map are
+release 1.3's. What the chip sees against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3.1
+   * - outline and LEF
+     - partition 129.06 um square (was 126.36 um), die 430.70 x 314.28 um
+       (was 422.50 x 308.88 um); pins of both levels in the same order on
+       the same sides, at new places
+   * - timing views
+     - new; setup +52.8 ps and hold +6.4 ps at the top, +26.2 and +9.9 ps
+       flat across both levels
+   * - power at TT, workload at 0.8 ns
+     - 284.7 mW (partitions of 45.9 mW, the top's own logic 9.6 mW)
+   * - IR drop on VDD, top and partition
+     - 1.62% and 0.52%, 2.14% in all
+   * - ``clk`` insertion to the top's registers, SS and FF (min / mean / max)
+     - 377.3 / 391.5 / 402.1 ps and 226.7 / 236.0 / 244.1 ps
+   * - ``clk`` to the partitions' pins, SS and FF
+     - 183.7 to 189.1 ps, 110.1 to 118.3 ps
+   * - ``mgmt_clk`` insertion, SS and FF
+     - 61.5 and 36.5 ps (mean)
+   * - scan chains
+     - 4 chains of 2,013 to 2,014 flops a partition, 7 at the top
+   * - constraints
+     - one SDC file a level, mode and corner (below)
+
+``make handoff`` collects release 1.3.1's views from ``build/r131`` into
+``build/r131/handoff`` (run ``handoff-1.3.1``). ``make RELEASE=1.3
+handoff`` does the same for release 1.3 from ``build/r13`` (run
+``handoff-1.3``).
+
 Release 1.3
 -----------
 
@@ -50,13 +90,13 @@ grade*). What the chip sees against release 1.2:
      - 4 chains of 1,966 to 1,967 flops a partition, 7 at the top, as
        before
 
-``make handoff`` collects release 1.3's views from ``build/r13`` into
-``build/r13/handoff``, with the manifest of sizes and checksums in the run
-record ``handoff-1.3``. ``make RELEASE=1.2 handoff`` collects release 1.2's
-from ``build/r12``.
+``make RELEASE=1.3 handoff`` collects release 1.3's views from
+``build/r13`` into ``build/r13/handoff``, with the manifest of sizes and
+checksums in the run record ``handoff-1.3``. ``make RELEASE=1.2 handoff``
+collects release 1.2's from ``build/r12``.
 
-Release 1.3 hand-off
-~~~~~~~~~~~~~~~~~~~~
+Hand-off folder of releases 1.3.1 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off folder holds these 42 files and nothing else:
 
@@ -94,7 +134,7 @@ The hand-off folder holds these 42 files and nothing else:
    * - ``flat/{func,shift}.{slow,fast}.{setup,hold}.rpt``
      - worst setup and hold paths of flat timing
 
-The release's own constraints in ``constraints/r13`` are not handed over.
+The releases' own constraints in ``constraints/r13`` are not handed over.
 Each mode file reads its level's common file, which reads the sign-off
 helper that places every port budget against the mean clock arrival at the
 registers. Instead, each level gets one SDC file a mode and corner. It is
@@ -108,8 +148,8 @@ value against the clock edge with that pin's arrival added. An input adds
 the late arrival to its ``-max`` delay and the early arrival to its
 ``-min``, and an output subtracts the early arrival from its ``-max`` and
 the late arrival from its ``-min``. The files therefore differ by corner,
-and a file must be read at its own corner only. These arrivals are in the
-files:
+and a file must be read at its own corner only. These arrivals are in
+release 1.3.1's files:
 
 .. list-table::
    :header-rows: 1
@@ -119,20 +159,20 @@ files:
      - typical
      - fast
    * - ``clk``, partition
-     - 171.4 / 203.4 ps
-     - 127.5 / 149.7 ps
-     - 101.6 / 120.1 ps
+     - 180.8 / 216.8 ps
+     - 135.1 / 158.4 ps
+     - 107.8 / 126.9 ps
    * - ``clk``, top
-     - 345.3 / 399.7 ps
-     - 257.4 / 297.6 ps
-     - 209.7 / 238.1 ps
+     - 362.6 / 420.4 ps
+     - 271.2 / 313.3 ps
+     - 219.2 / 252.8 ps
    * - ``mgmt_clk``, top
-     - 58.6 / 68.4 ps
-     - 43.6 / 50.5 ps
-     - 35.0 / 40.4 ps
+     - 56.7 / 66.2 ps
+     - 42.1 / 49.0 ps
+     - 33.9 / 39.1 ps
 
-For example, ``in_data`` at the slow corner has 849.7 ps (``-max``) and
-345.3 ps (``-min``), and ``out_data`` has 54.7 ps and -399.7 ps.
+For example, ``in_data`` at the slow corner has 870.4 ps (``-max``) and
+362.6 ps (``-min``), and ``out_data`` has 37.4 ps and -420.4 ps.
 
 The make target writes each file and then times the routed layout with it,
 in the router, against the release's own constraints at the same corner.
@@ -141,12 +181,13 @@ slack and the slack at every end of a path from an input or to an output
 agree within 0.01 ps (0.001 ps was seen). With the credit, the hand-off
 files may only come out lower. A budget against a register's clock pin
 earns credit for the clock path that an output's launching register shares
-with that register, and a value against the clock edge earns none, so
-output paths lose up to 34.6 ps at the top and 23.0 ps in the partition
-(slow corner), and the worst slack of a mode and corner up to 11.5 ps
-(partition setup in ``shift``) and 3.8 ps (top hold at the typical
-corner). The top's hold at the fast corner reads +6.7 ps with the hand-off
-file against +10.1 ps with the release's.
+with that register, and a value against the clock edge earns none. In
+release 1.3.1's files, port paths lose up to 36.3 ps at the top and 13.3 ps
+in the partition (slow corner), and the worst slack of a mode and corner up
+to 4.6 ps (partition setup at the typical corner) and 2.2 ps (top hold at
+the fast corner, +7.8 ps with the hand-off file against +9.9 ps with the
+release's). Release 1.3's files lose up to 34.6 and 23.0 ps on port paths
+and 11.5 and 3.8 ps at the worst (run ``handoff-1.3``).
 
 ``make handoff`` then reads every SDC file in OpenSTA with nothing but the
 hand-off folder (the level's netlist and parasitics, and at the top the

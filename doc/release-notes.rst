@@ -1,6 +1,51 @@
 Staircase FEC decoder release notes
 ===================================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with two mends in the partition, handed over
+in its place. Clock, pins, register map, latency (2,889 cycles, 2.311 us),
+decode rate and bench figures are release 1.3's.
+
+What changed:
+
+* The own syndrome update. After an applied decode, the correction unit
+  wrote the syndromes that the pass had read into the codeword's own entry.
+  That equals the syndrome change of the corrections only when they reach a
+  codeword. After a decode whose locator degree equals its root count but
+  whose corrections leave no codeword (design review E10), the entry read
+  zero while the word's syndromes did not, so later updates added to the
+  wrong base, later decodes of the word failed or applied wrong
+  corrections, and the output and counters left the reference model. The
+  entry now moves by exactly the corrections' syndrome change: the update
+  still leaves at the decision with the syndromes read, and a residual
+  follows into the same entry when the two differ. Every earlier release
+  carries the fault: 1.0, 1.0.1, 1.1, 1.2 and 1.3. A word with eight errors
+  in two blocks shows it (the errors case of ``tests/cases/r131``): release
+  1.3 fails it with ``CORRECTED`` 530, ``FAILED`` 17 and ``SYMBOLS`` 1,253
+  and three wrong bytes, where the model gives 531, 14 and 1,256 and an
+  exact block.
+* Message delivery. The syndrome memory served a waiting own update first
+  in frame slot 1 and a waiting engine update first in slot 2, so a message
+  could be refused three times in a row and written 9 cycles after it left
+  its source, against the 7 cycles of the decoder pipeline. They now come
+  first in slots 2 and 4, a message is never refused twice in a row, and
+  one that meets no other message is written within 7 cycles. Both are
+  asserted in every bench run.
+* The partition's outline grows from 126.36 to 129.06 um square (core at
+  54%), since the mended correction unit adds about 2,200 cells (33,514
+  after synthesis, within 34,000), and the top's die from 422.50 x 308.88
+  to 430.70 x 314.28 um. Pins keep their order and sides at new places.
+* The hand-off carries one self-contained SDC file a level, mode and
+  corner, with every port budget as a value, read by the hand-off's own
+  make target from the hand-off folder alone.
+
+Every bench run of release 1.3's cases gives release 1.3's port stream and
+counter reads on release 1.3.1 (``make compare-1.3``). Both levels give
+SIGNOFF PASS in one ``make signoff`` from a clean checkout (run
+``signoff-release-9``).
+
 Release 1.3
 -----------
 
