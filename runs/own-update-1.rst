@@ -138,6 +138,10 @@ Results
   log differs in one counter snapshot, at the core reset that cuts its
   third segment (``CORRECTED`` 256 and ``SYMBOLS`` 1,024 against 255 and
   1,020), since the moved frame slots shift a syndrome write by a cycle.
+  On a copy whose correction unit counts one symbol short for each applied
+  decode, the target failed 9 of 12 runs: 8 fail their bench, and the
+  overload run passes its bench with a different transcript. The three
+  reset runs keep equal streams and bench transcripts.
 * ``make delivery-report``: every run passes, the longest message that met
   no other took 7 cycles from its source's output register to its write (6
   in two directed runs); 349 of the workload's 436 messages met no other.

@@ -299,6 +299,47 @@ tree that the run was made from.
      - 0
      - 0
      - 2,780
+   * - ``own-update-1``
+     - c2d4ba0
+     - partition, release 1.3.1
+     - mended RTL at 0.8 ns, outline derived at 54%, placement to final,
+       views and GDS
+     - +26.2 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 6,395
+   * - ``own-update-1``
+     - c2d4ba0
+     - top, release 1.3.1
+     - on release 1.3.1's partitions, placement to final and GDS
+     - +47.8 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 2,800
+   * - ``signoff-release-9``
+     - 7b99dfd
+     - partition, release 1.3.1
+     - final, GDS, whole sign-off at 0.8 ns
+     - +31.6 (sign-off)
+     - 0
+     - +1.2 (sign-off, FF, ``shift``)
+     - 0
+     - 0
+     - 6,395
+   * - ``signoff-release-9``
+     - 7b99dfd
+     - top, release 1.3.1
+     - final, GDS, whole sign-off at 0.8 ns
+     - +52.8 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 2,800
 
 Records:
 
@@ -356,3 +397,8 @@ Records:
    signoff-top-3
    release-5
    handoff-1.3
+   own-update-1
+   signoff-release-9
+   mutants-7
+   release-6
+   handoff-1.3.1
